@@ -1,0 +1,84 @@
+# Kohat-ACQ acquisition engine: limits from the block implementation specification
+
+kind = "block"
+kit  = "sky130hd"
+
+# Planned size is about 37,000 cells; the bar is set at twice that.
+cells = 74000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer        = "met4"
+top_supply_layer = "met5"
+
+[power]
+macro_mw."sky130_sram_2kbyte_1rw1r_32x512_8" = 8.0
+macro_mw."sky130_sram_1kbyte_1rw1r_32x256_8" = 8.0
+
+# Core clock and scan shift clock on the same port
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 12.5
+uncertainty_ns = [0.05, 0.375]
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["shift"]
+period_ns      = 50.0
+uncertainty_ns = [0.05, 0.375]
+
+# Sample stream
+
+[[timing.port]]
+name     = "sample_data*"
+modes    = ["func"]
+input_ns = [0.0, 4.4]
+
+[[timing.port]]
+name     = "sample_valid"
+modes    = ["func"]
+input_ns = [0.0, 4.4]
+
+# Packet in
+
+[[timing.port]]
+name     = "pkt_in_data*"
+modes    = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name     = "pkt_in_valid"
+modes    = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "pkt_in_ready"
+modes     = ["func"]
+output_ns = [0.0, 5.0]
+
+# Packet out
+
+[[timing.port]]
+name      = "pkt_out_data*"
+modes     = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "pkt_out_valid"
+modes     = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name     = "pkt_out_ready"
+modes    = ["func"]
+input_ns = [0.0, 5.0]
+
+# Real-time throughput: one 256-sample block every 102,400 core cycles
+
+[[goal]]
+figure = "bench_block_cycles"
+max    = 102400
