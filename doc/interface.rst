@@ -321,10 +321,11 @@ Index  Name           Kind  Reset        Content
 
 Register bits that the table does not name read as 0. A scale must lie
 between 0x8101 and 0xBE60 inclusive (1.00784 to 1.48730). A write outside
-that range is refused with BAD_VALUE. The lower bound makes 255 lags span
-more than 257 input samples, and the upper bound keeps the resampler's
-window of 511 s + 8 samples within three blocks (section 4.6 and the
-specification, section 3).
+that range is refused with BAD_VALUE. The lower bound is 257/255 rounded
+to 15 fraction bits, so that lag 255 lies at least 257 input samples after
+lag 0 (to within one least significant bit of the scale). The upper bound
+keeps the resampler's window, ``floor(511 s) + 8`` samples, within three
+blocks (section 4.6 and the specification, section 3).
 
 5.1 Run and halt
 ----------------

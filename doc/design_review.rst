@@ -1,0 +1,211 @@
+=========================
+Kohat-ACQ design review
+=========================
+
+1. Findings
+===========
+
+The plan of ``kohat_acq``, now the Kohat-ACQ acquisition engine
+specification, was read against the Kohat-ACQ block implementation
+specification (the requirements) by readers who had no part in writing it.
+They worked concrete cases through the plan, recomputed its budgets and
+reported only faults that they could show with a failing case. Findings R1
+to R16 come from that review. A second reading of the corrected plan found
+cases A to E. The plan was changed for each fault.
+
+The next table gives each failing case, its severity, the fix or the
+reason for none, and the testbench run or check that covers it. The runs
+are those of the top-level testbench, and the checks are those of the
+sign-off flow and of ``scripts/check_floorplan``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - The forward transform was planned as decimation in frequency, whose
+       butterfly subtracts before it multiplies. The seven-cycle loop
+       multiplies first, so the forward butterfly needed an eighth stage
+       or a second multiplier.
+     - serious
+     - Both transforms use one multiply-first (decimation-in-time)
+       butterfly. The forward one goes from natural to bit-reversed order
+       and reads its twiddles in bit-reversed order.
+     - workload (bit-exact), RTL assertion of the seven-cycle loop in
+       ``fft_engine``
+   * - R2
+     - At two columns a resampling pass lasts 2,064 cycles, in which six
+       samples can arrive. The ingress held four and wrote only between
+       hypotheses, so ``sample_ready`` stayed low for 464 cycles twelve
+       times a block.
+     - serious
+     - A stream write takes the ring bank's port in the cycle that it
+       needs, and the tap feeder fetches ahead and retries. A two-entry
+       skid buffer sits behind ``sample_ready``.
+     - workload, with a bench assertion that ``sample_ready`` is never low
+       for 400 cycles at 200 kS/s
+   * - R3
+     - An 8-tap filter reads 511 s + 8 samples for 512 outputs, 519 at
+       s = 1, but the ring held two blocks after the run bit. The first
+       result depended on memory that the stream had never written.
+     - serious
+     - Every hypothesis starts at the first sample of block N - 2, and
+       processing starts once three complete blocks have arrived.
+     - workload, first result compared bit-exact on RTL and netlist from
+       random memory contents
+   * - R4
+     - With ``pkt_out_ready`` registered before use, a ready that falls
+       for one cycle lets the encoder move past a word that was not taken,
+       and the next word is sent twice.
+     - serious
+     - ``pkt_out_ready`` drives the load enables of the 33 output
+       registers through one mux level. The two ready outputs stay
+       registered, each with a two-entry skid buffer.
+     - backpressure, and the ``pkt_out_ready`` port path in the timing of
+       both revisions
+   * - R5
+     - A strong arrival saturates its neighbors at 65,535. A strict test
+       drops it, a greater-or-equal test reports it several times, and
+       the parabola's denominator is zero.
+     - serious
+     - A cell must be strictly greater than its four earlier neighbors in
+       scan order and at least equal to its four later ones. A saturated
+       cell is flagged and gets both offsets 0.
+     - saturated
+   * - R6
+     - A reset of the block in mid-burst leaves the decoder reading
+       payload as headers with nothing to bring it back into step. A reset
+       during an outgoing packet leaves the neighbor in the same state.
+     - serious
+     - Headers carry a marker and a check field. After a reset or a bad
+       header the decoder discards and counts words and reports them in
+       an error packet, and the block's first packet after a reset is a
+       reset notice. Case D tightens the rule.
+     - reset_in, reset_out (first, middle and last word of a burst, with
+       an access in the first cycle after release), malformed
+   * - R7
+     - A memory burst decoded one cycle after the run bit was set found
+       the engine still halted and wrote a coefficient bank while the
+       resampler read it.
+     - serious
+     - A memory packet is accepted only while the run bit is 0 and the
+       engine is halted. The engine leaves the halted state only when the
+       memory load bus is empty.
+     - race (run bit and burst back to back, in both orders)
+   * - R8
+     - An arrival between lag 255 of one block and lag 0 of the next had
+       no right neighbor in one block and no left neighbor in the next.
+       Row h - 1 of hypothesis 0 wrapped to hypothesis 11.
+     - serious
+     - Rows outside 0 to 11 count as lower. The review's fix kept the last
+       two lags of each hypothesis from the previous block, which was
+       later replaced by the accepted-span rule of case A.
+     - boundary, edges
+   * - R9
+     - The plan both processed the newest complete block and skipped it.
+     - minor
+     - An overrun is a complete block that is never processed.
+     - overrun (stream faster than 200 kS/s)
+   * - R10
+     - A reset during a memory load changed ``csb0``, ``web0`` and the
+       address asynchronously within the macro's setup window.
+     - minor
+     - The registers at the SRAM pins have no reset and load their
+       sources' reset values at the next edge. Case C completes the fix.
+     - reset_in (reset in mid-burst, then readback of the other words),
+       memories
+   * - R11
+     - The SRAM outputs may drive 27.56 fF. In the first arrangement the
+       coefficient read-data nets ran 179 to 374 um through a channel
+       filled by 40 um halos, 26 to 52 fF, and 60 nets broke the limit.
+     - serious
+     - Registers within about 100 um of every macro's data pins, 10 um
+       halos, and rows in every channel between facing pin edges.
+     - electrical check at placement, ``scripts/check_floorplan``
+   * - R12
+     - The 1 kB banks stood turned by 90 degrees, so their two met4 supply
+       bars ran parallel to the horizontal met5 straps and got no via.
+     - serious
+     - Every macro lies flat (R0, MX, MY or R180).
+     - ``scripts/check_floorplan`` (fails on a turned macro), power grid
+       check at routing
+   * - R13
+     - A 4.225 mm2 core less 2.47 mm2 of macros and 0.54 mm2 of halos left
+       1.22 mm2, which at 45% needs 14.8 um2 a cell. At the 6 to 11 um2
+       a cell that sky130hd designs typically reach, the utilization is
+       at most 33%, and the arrangement could not shrink.
+     - serious
+     - Three tiers of flat macros with logic bands between them, and a
+       core of about 2,450 by 1,530 um set from the first synthesis.
+     - utilization figure of ``scripts/check_floorplan`` at placement
+   * - R14
+     - The ``addr1`` pins of the 1 kB macro lie on three edges, so one
+       register could not sit beside all of them.
+     - minor
+     - A register beside each address pin group, all loaded in the same
+       cycle.
+     - timing of the placed butterfly loop, routing checks
+   * - R15
+     - Several tied-off port 1 inputs lie on macro edges flush with the
+       core and could not be reached.
+     - minor
+     - The core sits 20 um inside the die.
+     - routing checks (no open net)
+   * - R16
+     - The sign-off command's help seemed to take the throughput only as a
+       figure named ``cycles``.
+     - none
+     - No fault. The command reads every line of the form
+       ``FIGURE name number``, so ``FIGURE block_cycles N`` gives
+       ``bench_block_cycles``, which the limits bound at 102,400.
+     - workload
+   * - A
+     - Lag k lies at input delay k s while blocks advance by 256 samples.
+       With lags kept between blocks, arrivals near a block boundary were
+       lost at scales below 1 and reported twice at scales above 1.
+     - serious
+     - Scales are limited to 0x8101 to 0xBE60 (s >= 257/255), lags 1 to
+       254 are scanned, and a cell is accepted only if k s(h) < 257, so
+       each input delay belongs to exactly one block. No lags are kept
+       between blocks.
+     - boundary, edges
+   * - B
+     - Lags kept from an older block produced a false arrival after a
+       restart or an overrun.
+     - serious
+     - None needed any more, because no lags are kept (case A).
+     - overrun, and the restart in race
+   * - C
+     - An asynchronous reset assertion could reach the sources of the
+       unreset SRAM pin registers at different times, and the pin
+       registers could capture a partly cleared write address.
+     - serious
+     - ``rst_n`` is synchronized in assertion as well as release in
+       functional mode. The path from the synchronizer through the reset
+       tree and the clear-to-output arcs to the pin registers is timed
+       within one cycle.
+     - recovery, removal and the clear paths in the func mode timing,
+       reset_in
+   * - D
+     - After a reset of the block in mid-packet, a payload word that
+       passes the header check could be executed as a header, and the
+       neighbor could take the reset notice as payload of the cut packet.
+     - serious
+     - A resync run is 520 resync words, longer than the longest packet
+       (514 words). The block sends one before its reset notice, and a
+       decoder that has lost alignment accepts a header only after such a
+       run.
+     - reset_in, reset_out, malformed
+   * - E
+     - A scale register written while a block was processed changed the
+       hypotheses of that block partway through.
+     - serious
+     - The configuration registers (scales, threshold and plane shift)
+       accept a write only while the run bit is 0 and the engine is
+       halted, and refuse it with BUSY otherwise.
+     - race

@@ -1,0 +1,786 @@
+===============================================
+Kohat-ACQ acquisition engine specification
+===============================================
+
+1. Design
+=========
+
+Kohat-ACQ finds the arrival time and Doppler scale of a preamble in a
+stream of complex samples. It is one flat block, ``kohat_acq``, built in
+sky130hd with ten OpenRAM SRAM macros and about 37,000 standard cells. All
+logic runs from one core clock ``clk`` at 80 MHz (12.5 ns). Samples arrive
+at 200 kS/s, so a block of 256 samples completes every 102,400 cycles.
+
+For each block the engine tests twelve scale hypotheses. It resamples
+the input at the hypothesis's scale, correlates the result with a stored
+replica by fast convolution and writes 256 lags of power into a
+scale-delay plane. A peak search over the plane then reports up to four
+arrivals, each refined in delay and scale, in one result packet.
+Configuration, memory access and results travel as packets on two 32-bit
+valid/ready links. The ports, packets and registers are specified in the
+Kohat-ACQ interface and register map, which this document does not
+repeat.
+
+The main figures of the block are given in the next table.
+
+==============================  ===================================
+Figure                          Value
+==============================  ===================================
+Core clock                      80 MHz, 12.5 ns
+Scan shift clock                20 MHz, 50 ns, on the same port
+Sample rate                     200 kS/s, 24-bit complex samples
+Block                           256 samples, 102,400 cycles
+Scale hypotheses                12
+Lags scanned per hypothesis     1 to 254
+SRAM macros                     10 (6 of 512x32, 4 of 256x32)
+Standard cells                  about 37,000 (estimate)
+Core                            about 2,450 x 1,530 um
+Scan chains                     8
+==============================  ===================================
+
+
+2. Function and data flow
+=========================
+
+Samples are written into a 1,024-sample input ring held in two macros,
+even samples in ``ring0`` and odd samples in ``ring1``. The engine waits
+until three complete blocks are in the ring and then processes the newest
+block N together with the two before it, because the resampler's window
+reaches back into block N-2 (section 7).
+
+For each hypothesis h the resampler computes 512 outputs from the ring
+with an 8-tap, 128-phase polyphase filter whose coefficients are held in
+``coef0`` and ``coef1``, and writes them to the 512-point working buffer
+(``work0`` and ``work1``). The FFT engine transforms the buffer in place,
+multiplies each point by the conjugate replica spectrum held in
+``replica`` and transforms the product back. The first 256 points of the
+result are the valid lags of the circular correlation. The magnitude unit
+writes their power into the plane bank of the hypothesis and adds every
+value to the plane sum. After the twelfth hypothesis the peak engine scans
+the plane, keeps the four strongest local maxima above the threshold and
+interpolates each, and the packet encoder sends the result packet.
+
+The steps and the memories that they read and write are listed in the
+next table.
+
+==================  ===============  =============================  ==========================
+Step                Unit             Reads                          Writes
+==================  ===============  =============================  ==========================
+Sample intake       sample_ingress   sample stream                  ring0, ring1 (port 0)
+Resampling          resampler        ring0, ring1, coef0, coef1     work0, work1 (port 0)
+                                     (port 0)
+Forward transform   fft_engine       work0, work1 (port 1)          work0, work1 (port 0)
+Spectral multiply   fft_engine       work0, work1 (port 1),         work0, work1 (port 0)
+                                     replica (port 0)
+Inverse transform   fft_engine       work0, work1 (port 1)          work0, work1 (port 0)
+Magnitude           magnitude        work0, work1 (port 1)          plane(h mod 3) (port 0)
+Peak search         peak_engine      plane0, plane1, plane2         arrival list
+                                     (port 0)
+Result              packet_encoder   arrival list, plane sum        packet-out link
+==================  ===============  =============================  ==========================
+
+The packet decoder executes register and memory packets. Register
+accesses go to the register file. Memory packets reach port 0 of any of
+the ten macros through the memory load bus, and only while the engine is
+halted, so they never compete with the engine for a port. The acquisition
+sequencer runs the block and hypothesis schedule, enables the clock gates
+and counts overruns.
+
+
+3. Arithmetic
+=============
+
+This section defines every result bit. The reference model in
+``model/`` implements it, and the RTL must agree with it exactly.
+``>>>`` is an arithmetic right shift. ``sat16(v)`` limits v to -32,768
+to 32,767, and ``satu16(v)`` limits a non-negative v to 65,535.
+``rsh(v, 0) = v`` and ``rsh(v, k) = (v + 2^(k-1)) >>> k`` for k > 0.
+
+3.1 Resampler
+-------------
+
+Block N's window starts at sample index ``b = 256 (N - 2)`` (modulo
+1,024 in the ring). For hypothesis h with scale s (16 bits, 15 fraction
+bits) and output k from 0 to 511:
+
+- ``pos = k * s`` (25 bits), ``i = pos >> 15``, ``p = (pos >> 8) & 127``
+- ``x_j`` = ring sample ``b + i + j`` for j = 0 to 7, with I in [11:0]
+  and Q in [23:12] as signed 12-bit values
+- ``accI = sum over j of c[p][j] * I_j``, likewise ``accQ``
+- ``yI = sat16((accI + 1024) >>> 11)``, likewise ``yQ``
+
+Output k is written to working buffer point k. With s at most 0xBE60,
+``i + 7`` is at most 767, so the window lies within blocks N - 2 to N.
+
+3.2 Block floating point
+------------------------
+
+Before each transform stage, a shift is chosen from the values that the
+previous step wrote (the resampler's outputs before the first forward
+stage, the spectral multiply's outputs before the first inverse stage).
+Over every I and Q component v of that step's outputs: the shift is 2 if
+any v lies outside -16,384 to 16,383, else 1 if any v lies outside -8,192
+to 8,191, else 0. The hypothesis exponent E is the sum of the 18 stage
+shifts (0 to 36).
+
+3.3 Twiddles
+------------
+
+``Q[m] = floor(16384 sin(2 pi m / 512) + 0.5)`` for m = 0 to 128 is the
+quarter-wave table. For m from 0 to 511, ``S(m)`` is ``Q[m]`` for
+m <= 128, ``Q[256 - m]`` for 128 < m <= 256, ``-Q[m - 256]`` for
+256 < m <= 384 and ``-Q[512 - m]`` above. ``C(m) = S((m + 128) mod 512)``.
+The twiddle ``W^m`` has real part ``C(m)`` and imaginary part ``-S(m)``,
+and ``W^-m = W^(512 - m)``.
+
+3.4 Butterfly
+-------------
+
+Both transforms use one multiply-first butterfly on points a and b with
+twiddle w and stage shift sh:
+
+- ``tI = (bI wI - bQ wQ + 8192) >>> 14``,
+  ``tQ = (bI wQ + bQ wI + 8192) >>> 14``
+- ``a' = sat16(rsh(a + t, sh))`` and ``b' = sat16(rsh(a - t, sh))``,
+  componentwise
+
+3.5 Forward transform
+---------------------
+
+The forward transform takes the working buffer in natural order and
+leaves it in bit-reversed order. For half-span L = 256, 128, ..., 1, and
+for group g = 0 to 256 / L - 1, the butterflies pair points
+``2Lg + j`` and ``2Lg + j + L`` for j = 0 to L - 1, with twiddle
+``W^(L * bitreverse(g))``, where g is reversed over ``log2(256 / L)``
+bits.
+
+3.6 Spectral multiply
+---------------------
+
+Point a is multiplied by replica row a (r):
+``I' = sat16((aI rI - aQ rQ + 16384) >>> 15)``,
+``Q' = sat16((aI rQ + aQ rI + 16384) >>> 15)``. It applies no shift.
+
+3.7 Inverse transform
+---------------------
+
+The inverse transform takes bit-reversed order back to natural order. For
+L = 1, 2, ..., 256 and groups g as above, the butterflies pair points
+``2Lg + j`` and ``2Lg + j + L`` with twiddle ``W^-(j * 256 / L)``.
+
+3.8 Magnitude and plane
+-----------------------
+
+For lag n from 0 to 255, ``P = yI^2 + yQ^2`` (32 bits unsigned) and
+``d = 2E - PLANE_SHIFT``. The plane value is ``satu16(P << d)`` for
+d >= 0, and ``P >> -d`` for d < 0. The plane sum S is the sum of all 3,072
+plane values of the block (28 bits).
+
+3.9 Peak search
+---------------
+
+The cells are scanned by hypothesis h = 0 to 11 and, within each, by lag
+k = 1 to 254. ``v(h, k)`` is the plane value, and a row outside 0 to 11
+has the value -1 in the comparisons and 0 in the interpolation. A cell is
+an arrival candidate when all of the following hold:
+
+- it is strictly greater than its earlier neighbors (h - 1, k - 1),
+  (h - 1, k), (h - 1, k + 1) and (h, k - 1)
+- it is greater than or equal to its later neighbors (h, k + 1),
+  (h + 1, k - 1), (h + 1, k) and (h + 1, k + 1)
+- ``v * 786432 > THRESHOLD * S`` (power above THRESHOLD / 256 times the
+  mean S / 3,072)
+- ``k * s(h) < 257 * 32768`` (the cell lies before the next block's first
+  accepted lag)
+
+Candidates enter a list of four, kept in descending order of power. A
+candidate is inserted ahead of the first entry whose power is strictly
+lower, so that of equal powers the earlier cell in scan order ranks
+first. A candidate that finds no lower entry in a full list is dropped.
+
+3.10 Interpolation
+------------------
+
+For each arrival with power C, left and right neighbors L = v(h, k - 1)
+and R = v(h, k + 1), and upper and lower neighbors U = v(h - 1, k) and
+D = v(h + 1, k) (0 outside the plane):
+
+- ``delay offset = -sign(L - R) * floor(128 |L - R| / |L + R - 2C|)``
+- ``scale offset = -sign(U - D) * floor(128 |U - D| / |U + D - 2C|)``
+
+Both offsets lie in -128 to 128. The candidate rule makes both
+denominators negative. A cell whose power is 65,535 is flagged as
+saturated, and both of its offsets are 0.
+
+
+4. Units and pipeline
+=====================
+
+The units are listed in the next table. Each is one module under
+``rtl/``, and the three marked as gated run on a clock gate of their own.
+
+================  =====  =====================================================
+Unit              Gated  Function
+================  =====  =====================================================
+fft_engine        yes    forward transform, spectral multiply and inverse
+                         transform in place, one butterfly per cycle, with
+                         block floating point and a quarter-wave twiddle ROM
+resampler         yes    8-tap, 128-phase polyphase filter with
+                         ``COLUMNS`` multiplier columns (planned 4, accepted
+                         2 to 4), one tap (two 16x12 multipliers) per column
+magnitude         no     power of 256 lags, two per cycle, scaled to the
+                         plane and summed for the mean
+peak_engine       yes    3x3 local-maximum search over the plane, sorted
+                         list of four, sequential divider for interpolation
+sample_ingress    no     skid buffer behind ``sample_ready``, ring writes,
+                         block count
+packet_decoder    no     framing, skid buffer behind ``pkt_in_ready``,
+                         register and memory packets
+packet_encoder    no     one whole packet at a time, one packet of each class
+register_file     no     registers of the interface document, write checks
+load_bus          no     memory packet accesses to port 0 of the ten macros
+acq_sequencer     no     block and hypothesis schedule, gate enables,
+                         overruns, run and halt
+memory wrappers   no     pin registers, read capture register and macro of
+                         each memory
+================  =====  =====================================================
+
+4.1 Memory wrappers
+-------------------
+
+Each macro sits behind a wrapper that owns the registers at the macro's
+pins and the register that captures its read data. Every SRAM input is
+therefore driven from a register beside the macro, and every SRAM read is
+captured in a register before any logic. A unit drives a request (enable
+and row, and for a write also the write enable and data) directly from its
+own registers. The next table gives the timing of a request that a unit
+drives in cycle t.
+
+===============  ===========================================================
+Cycle            Event
+===============  ===========================================================
+t                the unit drives the request
+end of t         the wrapper's pin registers load it
+end of t+1       the macro samples it at the rising edge
+t+2              a write takes effect, and read data leave the macro after
+                 the falling edge
+end of t+2       the capture register loads the read data
+t+3              read data at the unit, held until the next read on that
+                 port completes
+===============  ===========================================================
+
+A write requested in cycle t is in the memory before a read requested in
+cycle t+1 is sampled. The two ports of a working bank must never read and
+write the same row in the same macro cycle, because the macro does not
+define the read data in that case.
+
+Requests of different units to one port are ORed at the top level, since
+the units use a port at different times. A unit must therefore hold its
+request outputs (enable, write enable, row and data) at 0 whenever it does
+not use the port, and drive them from registers with no logic after them,
+so that the wire to the farthest macro has the whole cycle.
+
+4.2 Butterfly loop
+------------------
+
+The FFT engine reads both points of a butterfly on port 1 of the working
+banks and writes both results on port 0 in the same cycle. Point a is held
+in bank parity(a), the XOR of its nine address bits, at row a[8:1]. The two
+points a and a + L of a butterfly differ in exactly one bit and therefore
+always lie in different banks.
+
+The loop from read request to write request takes exactly seven cycles,
+with the following registers in order: read address (the wrapper's pin
+register), SRAM access, read data (the wrapper's capture register),
+multiply 1, multiply 2, add and scale, and the write register. A stage
+issues its 256 butterflies in 256 cycles, and its last write request comes
+seven cycles after its last read. The next stage starts 263 cycles after
+the previous one, and by then every result of the previous stage is in
+the memory. The same seven-cycle drain closes the stage's peak flags,
+which choose the next stage's shift (section 3.2). A longer loop would let
+the next stage read a point before its last write, so the RTL asserts
+that every write request follows its read request by exactly seven
+cycles.
+
+The spectral multiply runs one point per cycle in 512 + 7 cycles. The
+forward transform reads twiddles in bit-reversed group order (section
+3.5), and the replica is stored in bit-reversed order. No reordering
+pass is needed between the three passes.
+
+4.3 Resampler
+-------------
+
+The resampler keeps the eight samples of its tap window in registers. A
+position accumulator steps by the hypothesis's scale, and its top fraction
+bits select the phase. With four columns an output takes two cycles (taps
+0 to 3 from coefficient row 2p, then taps 4 to 7 from row 2p + 1), with
+two columns four cycles. Each cycle reads 64 coefficient bits, one word
+from each coefficient bank at the same row. The multipliers are pipelined
+over two stages and followed by an adder tree, accumulation over
+8 / ``COLUMNS`` cycles, rounding and saturation to 16 bits.
+
+From one output to the next the window advances by one or two samples,
+since the scale lies between 1 and 1.49. Consecutive samples lie in
+different ring banks, and the feeder fetches up to two samples per cycle,
+one from each bank on port 0. The window needs at most 1.49 samples every
+two cycles at four columns, which lets the feeder fetch ahead.
+
+The sample stream also writes ring port 0 and always wins. In a cycle in
+which the stream writes bank b, a resampler read requested on bank b is
+not performed and returns no data, and the feeder requests it again later.
+The stream writes a bank at most once every two cycles, and once every
+800 cycles at 200 kS/s. The feeder therefore loses very few fetches.
+
+4.4 Magnitude and plane
+-----------------------
+
+The magnitude unit reads row m of both working banks in one cycle, which
+holds lags 2m and 2m + 1, and writes one plane row with both values. Its
+pass takes 128 + 7 cycles. Hypothesis h is held in bank h mod 3 at rows
+(h / 3) x 128 to (h / 3) x 128 + 127, as given in the interface document,
+section 4.5. Three consecutive hypotheses therefore lie in three different
+banks, and the peak engine reads rows h - 1, h and h + 1 in one cycle, two
+lags per cycle. Each bank's read data is captured at the bank and then
+takes one cycle of wire to the 3x3 window.
+
+4.5 Memory load bus
+-------------------
+
+Memory packets reach port 0 of the ten wrappers through the memory load
+bus. It crosses the die from the pin channel and has one register stage
+for each region that it passes: the north tier (``ring0``, ``ring1``,
+``coef0``), the middle tier (``replica``, ``work0``, ``work1``,
+``coef1``) and the south tier (``plane0`` to ``plane2``). Read data return
+with one fixed latency for every memory, so the packet encoder issues a
+read only when its buffer has room for every read in flight. The stream's
+ring writes travel with the bus at the same delay. A bus access to ring
+bank b is held in a cycle in which the stream writes bank b, so the two
+never meet at the wrapper. The bus reports itself empty when no access is
+in flight, and the engine leaves the halted state only then. The bus
+carries no throughput, because it is used only while the engine is
+halted.
+
+4.6 Clock gating of units
+-------------------------
+
+The resampler, the FFT engine and the peak engine each run on a gated
+clock. The sequencer opens a gate while the unit's registered ``start``,
+``busy`` or ``done`` is 1. ``start`` and ``done`` are single-cycle pulses,
+and ``busy`` is a register that is 1 from the cycle after ``start`` until
+the ``done`` cycle. By the edge that ends the ``done`` cycle every memory
+request output of the unit is 0, and the outputs hold while the clock is
+stopped.
+
+
+5. Clocks, reset and modes
+==========================
+
+The block has one clock port, ``clk``, which is the core clock in
+functional mode and the shift clock in scan shift. Two modes are signed
+off, with the settings given in the next table.
+
+=====  =======  ==========  =========  ========================================
+Mode   Period   scan_en     test_mode  Timed
+=====  =======  ==========  =========  ========================================
+func   12.5 ns  0           0          every functional path, setup at
+                                       ss_100C_1v60, hold also at ff_n40C_1v95
+shift  50 ns    1           1          scan shift paths and scan ports
+=====  =======  ==========  =========  ========================================
+
+Uncertainty is 375 ps for setup and 50 ps for hold in both modes. Cells
+and nets carry a 5% OCV derate, and the SRAM instances a 10% derate
+because the kit gives them a typical view only. Capture cycles run with
+``test_mode`` 1 and ``scan_en`` 0 on the functional paths, which meet
+12.5 ns and so meet any slower capture clock.
+
+5.1 Reset
+---------
+
+``rst_n`` is synchronized to ``clk`` by a two-flop synchronizer behind a
+wrapper, in its assertion as well as its release, and the synchronizer's
+output drives the reset tree. An asynchronous assertion could reach the
+source registers of the SRAM pin registers, which have no reset, at
+different times around a clock edge, and let the pin registers capture a
+partly cleared write address while the write enable is still set. With
+the assertion synchronized, the clear reaches every source register in
+the same cycle. The path from the synchronizer through the reset tree and
+the clear-to-output arcs of the source registers to the SRAM pin
+registers is timed within one cycle in func mode, as recovery and removal
+at the cleared registers and as setup at the pin registers. At the next
+edge the pin registers load the sources' reset values, so the macros see
+only clocked changes and keep their contents.
+
+In ``test_mode`` the raw ``rst_n`` drives the reset tree. The
+synchronizer's own flops lie on the scan chains, and their shifted values
+would otherwise reset other flops during shift.
+
+``clk`` must run while ``rst_n`` is low, and ``rst_n`` must stay low for
+at least four cycles. The block has one reset domain, and what a reset
+does is given in the interface document, section 3. In short,
+``sample_ready``, ``pkt_in_ready`` and ``pkt_out_valid`` are low and no
+link moves a word while the block is in reset. Every register returns to
+its reset value, and the engine halts. Memory contents are kept, and a
+write burst cut by the reset keeps the words written before it. After the
+reset the packet decoder treats its link as unaligned and waits for a
+resync run, and the packet encoder sends a resync run and a reset notice
+before any other packet, so that the neighbor can recover its own
+alignment.
+
+5.2 Clock gates
+---------------
+
+The three clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind a
+wrapper, at the roots of the branches of the resampler, the FFT engine
+and the peak engine. Their SCE input is tied to ``scan_en``, so every gate
+is open during shift. The SRAM clocks are not gated, because memory
+packets can reach every macro while the engine is idle. One clock tree
+serves every register and macro clock pin, with its root near the middle
+of the die.
+
+
+6. Memories
+===========
+
+The ten macros are the kit's OpenRAM macros. Only the working banks use
+both ports. The other macros use port 0 alone and have port 1 tied off.
+The next table lists the macros, their ports in use and their contents.
+The word layouts are given in the interface document, section 4.5.
+
+=======  ==================================  =====  ================================
+Name     Cell                                Ports  Contents
+=======  ==================================  =====  ================================
+ring0    sky130_sram_2kbyte_1rw1r_32x512_8   0      input samples, even index
+ring1    sky130_sram_2kbyte_1rw1r_32x512_8   0      input samples, odd index
+coef0    sky130_sram_1kbyte_1rw1r_32x256_8   0      taps 0, 1, 4 and 5 of each phase
+coef1    sky130_sram_1kbyte_1rw1r_32x256_8   0      taps 2, 3, 6 and 7 of each phase
+work0    sky130_sram_1kbyte_1rw1r_32x256_8   0, 1   working buffer, even parity
+work1    sky130_sram_1kbyte_1rw1r_32x256_8   0, 1   working buffer, odd parity
+replica  sky130_sram_2kbyte_1rw1r_32x512_8   0      conjugate replica spectrum
+plane0   sky130_sram_2kbyte_1rw1r_32x512_8   0      hypotheses 0, 3, 6 and 9
+plane1   sky130_sram_2kbyte_1rw1r_32x512_8   0      hypotheses 1, 4, 7 and 10
+plane2   sky130_sram_2kbyte_1rw1r_32x512_8   0      hypotheses 2, 5, 8 and 11
+=======  ==================================  =====  ================================
+
+Port 0 of each macro serves the engine and the memory load bus. On the
+working banks port 0 takes the writes of the resampler and the FFT engine,
+and port 1 the reads of the FFT engine and the magnitude unit. A stream
+write wins over a resampler read and over the load bus on a ring bank
+(section 4.3 and section 4.5).
+
+
+7. Schedule and throughput
+==========================
+
+The cycles of one block are derived in the next table for the two ends of
+the column range.
+
+==========================================  ==========  ==========
+Phase                                       4 columns   2 columns
+==========================================  ==========  ==========
+Resampling, 512 outputs at 8 / COLUMNS      1,040       2,064
+Forward transform, 9 x (256 + 7)            2,367       2,367
+Spectral multiply, 512 + 7                  519         519
+Inverse transform, 9 x (256 + 7)            2,367       2,367
+Magnitude, 128 + 7                          135         135
+One hypothesis                              6,428       7,452
+Twelve hypotheses                           77,136      89,424
+Peak search, 12 x 128 and interpolation     1,800       1,800
+Block                                       78,936      91,224
+==========================================  ==========  ==========
+
+Resampling takes 512 outputs at 2 or 4 cycles each plus 16 cycles of
+pipeline. A block must finish within 102,400 cycles, which leaves
+23,464 cycles (23%) at four columns and 11,176 cycles (11%) at two for
+the sequencer's hand-overs and a held result packet. The testbench prints
+``FIGURE block_cycles N`` from its sustained workload, and sign-off
+bounds that figure at 102,400. The first synthesis counts the cells of
+each unit, and ``COLUMNS`` is then set within 2 to 4 to come nearest the
+planned cell total.
+
+7.1 Window
+----------
+
+Block N's window starts at sample 256 (N - 2), the first sample of block
+N - 2 (section 3.1). The last output's integer position is
+floor(511 s), which is 760 at the largest scale (0xBE60), and its eight
+taps reach sample 767 of the window. Every hypothesis
+therefore starts at the same sample and reads at most 768 samples, the
+three blocks N - 2 to N. The ring holds four blocks, and block N + 1
+overwrites the copy of block N - 3 while block N is processed.
+
+7.2 Accepted span
+-----------------
+
+Lag k of hypothesis h lies at input delay 256 (N - 2) + k s(h), while the
+window moves by 256 samples from one block to the next. Block N accepts a
+cell only if k s(h) < 257 (section 3.9), and lag 0 is never scanned, so
+block N accepts exactly its cells between delays 256 (N - 2) + 1 and
+256 (N - 2) + 257. These intervals of consecutive blocks join without
+overlap, so each input delay belongs to exactly one block. The rule
+needs every cell of the interval to be scanned, which holds when lag 255
+lies at 257 or beyond, that is 255 s >= 257 or s >= 257/255. The lower
+scale bound 0x8101 is 257/255 rounded to 15 fraction bits and lies
+2^-15 below it, so at that one scale lag 255 falls 1/32,768 of a sample
+inside the interval. An arrival there is found at lag 1 of the next block,
+0.008 samples away. The upper bound keeps the window within three blocks
+(section 7.1). No lags are carried from one block to the next, so a
+restart or an overrun cannot mix lags of different blocks.
+
+7.3 Run, overrun and halt
+-------------------------
+
+The run and halt rules are given in the interface document, section 5.1.
+The engine starts three complete blocks after it leaves the halted state
+and then always takes the newest complete block that it has not
+processed. A complete block that is never processed is an overrun, which
+is counted and flagged in the next result packet.
+
+
+8. Floorplan
+============
+
+The macros take 2.47 mm2, two thirds of the core, and stand in three
+tiers of flat macros with a logic band of about 140 um between the tiers.
+The data enter and leave at the west end of the north edge, and the logic
+follows the data from there.
+
+8.1 Pins
+--------
+
+All three links are on the north edge, which faces the front-end and
+packet-fabric neighbor. Their 94 signal pins lie in a field of 128 slots,
+about 1 um apart, at the west end of the edge. In the base order, west to
+east, the field holds 34 reserved slots, then the sample stream, the
+packet-in link and the packet-out link. Each link runs LSB first, with
+valid and then ready after the data. The 34 reserved slots equal the width
+of the packet-out link (32 data bits, valid and ready). The revised
+order of section 11 moves that link into them and leaves every other pin
+in place. The next table gives the slots, counted from 0 at the west end.
+
+================  ================  ====================
+Pins              Base slots        Revised slots
+================  ================  ====================
+empty             0 to 33           94 to 127
+sample stream     34 to 59          34 to 59
+packet in         60 to 93          60 to 93
+packet out        94 to 127         0 to 33
+================  ================  ====================
+
+Both orders are kept as pin-order files, ``flow/pins/base.pins`` and
+``flow/pins/eco.pins``, which the floorplan script reads. The 20 clock,
+reset and scan pins lie on the south edge, in the south pin channel near
+the middle of the edge.
+
+8.2 Tiers
+---------
+
+The reference arrangement is listed in the next table, west to east in
+each tier.
+
+======  ==============================================================
+Tier    Contents
+======  ==============================================================
+North   pin channel (about 130 um), ring0 (address pins west), ring1
+        (mirrored, back to back with ring0), resampler pocket (about
+        430 um), coef0 (address pins west) at the north-east corner
+Middle  replica, work0, FFT pocket (about 170 um), work1, coef1 under
+        coef0
+South   plane0 and plane1 with their address edges facing, south pin
+        channel (about 100 um), plane2, south-east pocket
+======  ==============================================================
+
+The port flops and the sample ingress sit in the pin channel, and the
+packet decoder, encoder and register file in the west end of the north
+band. The resampler takes its pocket and the north band around it,
+between ``ring1`` and both coefficient banks, whose read data arrive from
+above and below. The FFT engine sits in its pocket between the working
+banks, reading on the north band and writing on the south band, with the
+replica beside ``work0``. The magnitude unit and the peak engine share
+the south band over the plane banks.
+
+8.3 Macro orientation
+---------------------
+
+Every macro lies flat (R0, MX, MY or R180). Its supply comes on met4 bars
+along its short sides, which must cross the horizontal met5 straps to get
+vias. A macro turned by 90 degrees would have its bars parallel to the
+straps and no connection. In R0 the data pins of port 0 lie on the south
+edge and its address and control pins on the west edge, while port 1's
+read data lie on the north edge. The mirrors are chosen so that the used
+pins face the band that the unit occupies, as the next table gives.
+
+============================  ============  =====================================
+Macros                        Orientation   Used pins
+============================  ============  =====================================
+ring0, coef0                  R0            port 0 south, to the north band
+ring1                         MY            port 0 south, address east
+coef1                         MX            port 0 north, to the north band
+work0, work1                  R0 or MY      port 1 north, port 0 south
+replica                       MX or R180    port 0 north, to the FFT's reads
+plane0                        R180          port 0 north, address east
+plane1, plane2                MX            port 0 north, to the south band
+============================  ============  =====================================
+
+8.4 Halos and channels
+----------------------
+
+The SRAM outputs may drive at most 27.6 fF, about 150 um of wire. Every
+macro's read data is therefore captured, and its inputs driven, by
+registers within about 100 um of its pins. Halos are 10 um wide so that
+rows reach close to the pins. Facing edges that carry used pins are at
+least 80 um apart, and two edges without used pins stand 20 um apart, back
+to back. The channels at the macros' pin edges get partial placement
+blockages against congestion. The core sits 20 um inside the die, so that
+tied-off and edge pins of macros flush with the core stay reachable.
+
+8.5 Core size
+-------------
+
+Standard cells must take 45% of the area that macros and halos leave.
+The core area A therefore follows from the standard-cell area A_cells of
+the first synthesis::
+
+  A = A_macros + A_halos + A_cells / 0.45
+
+The six 683.1 x 416.54 um and four 479.78 x 397.5 um macros give
+A_macros = 2.470 mm2, and their 10 um halos A_halos = 0.206 mm2.
+
+The macro rows fix the width. The middle tier holds the replica, both
+working banks, ``coef1``, the 170 um FFT pocket and two gaps of 80 um
+between facing pin edges, 2,452 um in all, and the north tier takes
+2,426 um with its 430 um resampler pocket. The core is therefore about
+2,450 um wide, and the three tiers give 1,249.6 um of its height. The
+remaining height is the two logic bands, which take up the standard-cell
+area. Without bands the pockets and channels leave 0.386 mm2 for cells,
+and every 10 um of band height adds 0.049 mm2. The band height h in um
+therefore follows as::
+
+  h = (A_cells / 0.45 - 0.386 mm2) / 0.0049 mm2
+
+The planned core of 2,450 by 1,530 um (3.749 mm2, 1.6:1) has bands of
+140 um and leaves 1.072 mm2, which holds 0.483 mm2 of cells at 45%, or
+13.0 um2 for each of 37,000 cells. A smaller cell area gives lower bands
+and a longer rectangle. At 11 um2 a cell the bands are about 105 um high
+and the ratio 1.68:1, and at 9 um2 a cell about 70 um and 1.76:1.
+
+The measured figures are given in the next table.
+
+.. FIGURES: fill from run
+
+=================================  =================  ===============================
+Figure                             Planned            Measured
+=================================  =================  ===============================
+Standard cells                     about 37,000       from the first placement run
+Standard-cell area                 0.483 mm2          from the first placement run
+Core                               2,450 x 1,530 um   from the first placement run
+Utilization                        45%                from the first placement run
+Longest SRAM read-data net         under 150 um       from the first placement run
+=================================  =================  ===============================
+
+
+9. Power
+========
+
+The power grid has met1 rails along the rows, met4 straps over the logic
+and met5 straps across the whole block. The met5 straps are the block's
+supply pins and are shared with the top level's straps. Over each macro
+the met5 straps connect to the macro's met4 supply bars. Signals use met1
+to met4 only.
+
+The static IR drop must stay within 3% of the supply on each rail, power
+and ground, with each SRAM taken at 8 mW. At 1.8 V that is 54 mV per rail
+and about 4.4 mA per macro, 80 mW for the ten. The standard cells draw
+the current of the sustained workload's activity. The 3% counts from the
+block's met5 straps, and the top level's drop up to those straps adds to
+it.
+
+
+10. Timing budgets
+==================
+
+10.1 Register to register
+-------------------------
+
+The time that a register-to-register path has for logic and wire at the
+slow corner is derived in the next table.
+
+=====================================================  ==========
+Item                                                   Time
+=====================================================  ==========
+Period                                                 12.5 ns
+Setup uncertainty                                      -0.375 ns
+Clock to output of the launching flop (ss, scan flop)  -0.6 ns
+Setup of the capturing flop (ss)                       -0.3 ns
+OCV, 5% of the data path                               -0.55 ns
+OCV, 5% of the unshared clock branches                 -0.1 ns
+Left for logic and wire                                about 10.5 ns
+=====================================================  ==========
+
+A full adder or a 4-input mux takes about 1.2 ns at ss_100C_1v60, so
+10.5 ns holds about eight of them. Each pipeline stage of the resampler
+and the FFT engine is sized to six, which leaves about 3 ns for wire and
+fan-out.
+
+10.2 SRAM read
+--------------
+
+A macro drives its read data 0.34 to 0.53 ns after the falling edge of its
+clock in the kit's typical view, 0.58 ns with the 10% derate. Launched at
+6.25 ns, the data must reach the capture register by 12.5 ns less the
+uncertainty and setup, which leaves about 5 ns for the wire to the capture
+register. The capture register lies within 100 um of the pins, so even a
+read three times slower than the view shows keeps more than 2 ns of slack.
+These figures rest on a typical-only model and are estimates.
+
+10.3 Ports
+----------
+
+Port budgets are counted from the mean clock arrival at the port
+registers. Each figure is the delay outside the block, and the block keeps
+the rest of the cycle less the uncertainty and the setup time or clock to
+output. The next table gives the budgets of both revisions and the time
+left inside the block.
+
+====================================  =========  =========  ===========  ==========
+Ports                                 Base       Revision   Left, base   Left, rev.
+====================================  =========  =========  ===========  ==========
+sample_data, sample_valid (in)        4.4 ns     5.6 ns     7.4 ns       6.2 ns
+pkt_in_data, pkt_in_valid (in)        5.0 ns     6.25 ns    6.8 ns       5.6 ns
+pkt_in_ready (out)                    5.0 ns     6.25 ns    6.5 ns       5.3 ns
+pkt_out_data, pkt_out_valid (out)     5.0 ns     6.8 ns     6.5 ns       4.7 ns
+pkt_out_ready (in)                    5.0 ns     6.8 ns     6.8 ns       5.0 ns
+sample_ready (out)                    5.0 ns     6.25 ns    6.5 ns       5.3 ns
+====================================  =========  =========  ===========  ==========
+
+The Kohat-ACQ block implementation specification gives no budget for
+``sample_ready``. It is a ready output toward the same neighbor as
+``pkt_in_ready`` and takes that port's budget. Every port has a
+register beside its pin with no logic between, so the tighter budgets of
+the revision cost little. The one exception is ``pkt_out_ready``, which
+drives the load enables of the 33 output registers of the packet-out link
+through one mux level, because a ready that is registered first lets the
+encoder lose or repeat a word. In the revision it has about 5 ns for the
+pin wire, the mux and the fan-out to 33 registers.
+
+
+11. Late change
+===============
+
+The revised floorplan of the top level puts the neighbor behind a
+repeater channel. The packet-out link moves to the west end of the north
+edge, into the 34 reserved slots ahead of the sample stream, and the port
+budgets become those of the revision (section 10.3). The revision awaits
+the neighbor's approval. Both revisions are therefore delivered, each
+signed off against its own budgets.
+
+The revision is a script that works on the routed base database. It moves
+the 34 packet-out pins by about 94 um to the west, reroutes their nets and
+repairs timing. The clock tree is frozen, and no clock buffer or gate is
+added, moved or resized, and the macros stay in place. Up to 40 port flops
+may move, and the 33 output registers of the packet-out link follow their
+pins, each keeping its clock leaf and its position in its scan chain. At
+most 800 cells are added, resized or moved. The revised netlist must stay
+equivalent to the frozen RTL, and the base RTL and scripts are not
+changed, so that the base database can always be rebuilt. The revision
+has its own sign-off configuration with the same limits, a table of the
+frozen items and its own port budgets.

@@ -1,0 +1,59 @@
+# ============================================================================
+# kohat_acq.toml : sign-off configuration of the base revision
+# ============================================================================
+
+include  = "signoff/kohat_acq.limits.toml"
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/synth/kohat_acq.v"
+odb   = "build/flow/final/kohat_acq.odb"
+gds   = "build/flow/final/kohat_acq.gds"
+
+# ---------------------------------------------------------------- modes
+
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/shift.sdc"]
+
+# ---------------------------------------------------------------- ports
+
+[[timing.port]]
+name    = "*"
+driver  = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+# ---------------------------------------------------------------- macros
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+# ---------------------------------------------------------------- crossings
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "rst_n is an outside pin, synchronized in assertion and release by reset_sync"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "in test mode rst_n drives the reset tree directly and is held high by the tester while shifting"
+
+# ---------------------------------------------------------------- scan
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by placement after synthesis; the RTL ties scan_out low"
