@@ -281,7 +281,9 @@ B      15:0    delay offset, signed, in 1/256 of a lag
 
 Block N is the newest of the three complete blocks that the engine
 processed (N - 2, N - 1 and N). Lag k of hypothesis h lies at input sample
-256 (N - 2) + k s(h), where s(h) is the hypothesis's scale. The arithmetic
+256 (N - 2) + k s(h) + D, where s(h) is the hypothesis's scale and D is the
+group delay of the resampler's coefficients (3 samples for a centred
+eight-tap kernel). The arithmetic
 that produces these fields is defined in the specification, section 3.
 
 4.7 Order on the packet-out link
@@ -335,8 +337,10 @@ bit is 1 and the memory load bus is empty. It then waits until three
 complete blocks have arrived since it left the halted state, and processes
 the newest of them. Whenever it finishes a block, it processes the newest
 complete block that it has not processed, if there is one, or else waits
-for the next block to complete. Every complete block that is never
-processed counts as an overrun (OVERRUNS, result flag). When the run bit
+for the next block to complete. Every block that completes after the
+engine's first block and is never processed counts as an overrun
+(OVERRUNS, result flag). Blocks that complete while the engine is halted or
+waits for its first three blocks are not overruns. When the run bit
 is 0 at the end of a block, the engine halts instead of starting another.
 
 6. Requests that can meet

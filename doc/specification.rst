@@ -173,7 +173,7 @@ L = 1, 2, ..., 256 and groups g as above, the butterflies pair points
 
 For lag n from 0 to 255, ``P = yI^2 + yQ^2`` (32 bits unsigned) and
 ``d = 2E - PLANE_SHIFT``. The plane value is ``satu16(P << d)`` for
-d >= 0, and ``P >> -d`` for d < 0. The plane sum S is the sum of all 3,072
+d >= 0, and ``satu16(P >> -d)`` for d < 0. The plane sum S is the sum of all 3,072
 plane values of the block (28 bits).
 
 3.9 Peak search
