@@ -1,0 +1,114 @@
+=====================================
+Kohat-ACQ top-level verification
+=====================================
+
+1. Testbench
+============
+
+The testbench ``tb/kohat_acq_tb.sv`` drives ``kohat_acq`` only through its
+ports and checks it against the Kohat-ACQ interface and register map and
+against the result packets of the reference model in ``tests/cases/``. It
+holds ``test_mode`` and ``scan_en`` at 0. Verilator builds it with
+``--binary --timing``, and every run is selected by ``+test=NAME``. The
+clock period is taken from ``+period_ns``. A run ends with ``BENCH PASS``
+or ``BENCH FAIL``, and a watchdog ends a run that hangs.
+
+The bench acts on the falling edge of ``clk``. It drives the three input
+links there and reads the registered outputs, which tells it exactly which
+words the next rising edge transfers. ``rst_n`` changes a quarter period
+after a falling edge, and the bench counts rising edges to know when the
+block is in reset (from the second edge with ``rst_n`` low to the second
+edge with it high).
+
+Every run checks the following on the packet-out link, from the first
+reset on:
+
+- every word is a resync word or belongs to a packet with a valid header
+  (marker, check byte, outbound opcode) and the length of its opcode
+- after each reset, at least 520 resync words and then the reset notice
+  come before any other packet
+- a word on offer stays unchanged until it is taken
+- result packets hold arrival counts of 0 to 4, arrivals in descending
+  power, fields in range, consistent saturation flags and zero unused slots
+- ``sample_ready``, ``pkt_in_ready`` and ``pkt_out_valid`` are low in
+  reset and never unknown afterwards
+- ``sample_ready`` is never low for 400 cycles while a stream runs
+
+2. Runs
+=======
+
+The runs are listed in the next table with the findings of the Kohat-ACQ
+design review (section 1) that each covers. The data runs follow the
+scenario of the case files: a resync run, the case's configuration,
+``CONTROL`` = 1, and then the sample stream at the case's interval.
+
+============  ==============================================================  ========
+Run           Checks                                                          Finding
+============  ==============================================================  ========
+workload      Real-time stream of five blocks. Results of blocks 2 to 4 are   R1, R2,
+              compared word by word with the case, and BLOCKS and OVERRUNS    R3
+              are read. Prints ``FIGURE block_cycles``, the largest number
+              of cycles from the last sample of a block to the header of
+              its result packet.
+memories      Reset values, writes and readback of every register, ignored
+              writes to read-only registers, BAD_INDEX, BAD_VALUE at both
+              scale bounds. All ten memories written and read back whole,
+              partial bursts at the first and last rows, BAD_RANGE on reads
+              and writes, and a final readback showing that refused packets
+              changed nothing.
+reset_in      Four resets while a MEM_WRITE burst to plane0 arrives: after    R6, R10,
+              the header and after the first, a middle and the last data      C, D
+              word. The rest of the burst is sent from the first cycle
+              after reset. The DISCARDED count, the dropped write of the
+              unaligned payload, and a readback in which the burst words
+              form a prefix of those sent and no other row changed.
+reset_out     Reset while a 514-word MEM_DATA packet leaves and samples       R6
+              arrive. The packet is cut, the resync run and reset notice
+              follow, a read in the first cycle after reset is served,
+              and the stream restarts at sample 0 in ring0 and ring1.
+backpressure  Single-cycle ready pulses on packet-out and gaps on packet-in   R4
+              during read responses and a result packet. Twelve reads
+              against a stopped packet-out link stall packet-in and are
+              then answered in order. Three errors, two memory reads and a
+              register read queued behind a stopped link come out with each
+              class in its own order. A read response, an error and the
+              result packet waiting together leave in that order.
+malformed     Bad marker, bad check byte, four unknown opcodes, a resync      R6, D
+              run one word short, header-shaped payload while unaligned,
+              resync words between packets, and a DISCARDED count that
+              saturates at 65,535. Each is followed by recovery and a
+              register read.
+race          Run bit and MEM_WRITE back to back (BUSY, result unchanged),    R7, B,
+              configuration writes and a memory read during a block           E
+              (BUSY), a run bit cleared during a block, and a coefficient
+              burst followed at once by the run bit. The burst replaces a
+              wrong image, and blocks 3 to 5 repeat blocks 0 to 2, so the
+              result of block 5 must equal that of block 2.
+empty         Noise only, no arrival. Result compared with the case.
+edges         Arrivals at hypotheses 0 and 11 and lags 1 and 254, and the     R8, A
+              span limit. Result compared with the case.
+boundary      Real-time stream with an arrival beyond block 3's span that     R8, A
+              block 4 reports. Results compared with the case.
+saturated     Flat-topped saturated peak. Result compared with the case.      R5
+overrun       The workload's samples at one per cycle, so block 3 is          R9, B
+              skipped. Overrun flag, OVERRUNS, and the result of block 4
+              compared. A packet is compared only when at most one block
+              completed while it was processed, because a second one
+              overwrites ring data that it still reads.
+============  ==============================================================  ========
+
+The case ``many`` (six arrivals, four reported) supplies the
+configuration and the expected result of block 2 in the backpressure and
+race runs.
+
+3. Limits of the bench
+======================
+
+The bench cannot tell which accepted words of a cut burst reached the
+memory, so it accepts any prefix of the words sent. It does not test the
+priority of the reset notice over other packets, the hold of the engine by
+an occupied result class, a reset during a result packet, or a run bit
+cleared while the engine waits for blocks, which the interface leaves
+open. The case files do not drive the transforms into saturation or the
+plane shift to its extremes. Unknown values are only seen by a four-state
+simulator, because Verilator has two states.
