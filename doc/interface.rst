@@ -248,8 +248,9 @@ by the stream.
 A result packet is sent for every block that the engine processes. Its
 header carries the number of arrivals (0 to 4) in the index field and the
 overrun flag in target bit 0 (header bit 16). The flag is set when at least
-one complete block was skipped since the previous result packet, in which
-case the ring may have been overwritten during processing. The words of
+one complete block was skipped since the previous result packet. A stream
+fast enough to skip blocks can also overwrite the ring while a block is
+processed, so the results next to a flagged packet are not reliable. The words of
 the packet are listed in the next table.
 
 ====  =============================================================
@@ -342,6 +343,8 @@ engine's first block and is never processed counts as an overrun
 (OVERRUNS, result flag). Blocks that complete while the engine is halted or
 waits for its first three blocks are not overruns. When the run bit
 is 0 at the end of a block, the engine halts instead of starting another.
+When the run bit is cleared while the engine waits for a block, it halts
+at once.
 
 6. Requests that can meet
 =========================

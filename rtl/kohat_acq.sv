@@ -5,7 +5,7 @@
 module kohat_acq
   import kohat_pkg::*;
 #(
-  parameter int RESAMPLER_COLUMNS = 4
+  parameter int RESAMPLER_COLUMNS = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
