@@ -272,13 +272,28 @@ module magnitude
   // Plane sum
   // ==========================================================================
 
+  // The pair is added beside the plane values, not from the request
+  // registers, which are placed at the far plane macros.
+  logic [16:0] pair_sum;
+  logic        pair_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_sum   <= 17'd0;
+      pair_valid <= 1'b0;
+    end else begin
+      pair_sum   <= 17'(plane_value[0]) + 17'(plane_value[1]);
+      pair_valid <= write;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       plane_sum <= 28'd0;
     end else if (clear_sum) begin
       plane_sum <= 28'd0;
-    end else if (plane_we != 3'd0) begin
-      plane_sum <= plane_sum + 28'(plane_wdata[15:0]) + 28'(plane_wdata[31:16]);
+    end else if (pair_valid) begin
+      plane_sum <= plane_sum + 28'(pair_sum);
     end
   end
 
