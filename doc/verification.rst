@@ -55,21 +55,27 @@ memories      Reset values, writes and readback of every register, ignored
               scale bounds. All ten memories written and read back whole,
               partial bursts at the first and last rows, BAD_RANGE on reads
               and writes, and a final readback showing that refused packets
-              changed nothing.
+              changed nothing. Reads of both ring banks while the halted
+              block takes one sample per cycle, each sample carrying its
+              own index: every word must belong to the row that was read.
 reset_in      Four resets while a MEM_WRITE burst to plane0 arrives: after    R6, R10,
               the header and after the first, a middle and the last data      C, D
               word. The rest of the burst is sent from the first cycle
               after reset. The DISCARDED count, the dropped write of the
               unaligned payload, and a readback in which the burst words
-              form a prefix of those sent and no other row changed.
+              form a prefix of those sent and no other row changed. A
+              reset while reads against a stopped packet-out link stall the
+              decoder with words in its input skid buffer: after the resync
+              run no DISCARDED report, and THRESHOLD at its reset value.
 reset_out     Reset while a 514-word MEM_DATA packet leaves and samples       R6
               arrive. The packet is cut, the resync run and reset notice
               follow, a read in the first cycle after reset is served,
               and the stream restarts at sample 0 in ring0 and ring1.
 backpressure  Single-cycle ready pulses on packet-out and gaps on packet-in   R4
-              during read responses and a result packet. Twelve reads
-              against a stopped packet-out link stall packet-in and are
-              then answered in order. Three errors, two memory reads and a
+              during read responses and a result packet. A read response
+              offered within 40 cycles while ``pkt_out_ready`` is low.
+              Twelve reads against a stopped packet-out link stall
+              packet-in and are then answered in order. Three errors, two memory reads and a
               register read queued behind a stopped link come out with each
               class in its own order. A read response, an error and the
               result packet waiting together leave in that order.
@@ -84,12 +90,15 @@ race          Run bit and MEM_WRITE back to back (BUSY, result unchanged),    R7
               burst followed at once by the run bit. The burst replaces a
               wrong image, and blocks 3 to 5 repeat blocks 0 to 2, so the
               result of block 5 must equal that of block 2.
-empty         Noise only, no arrival. Result compared with the case.
+empty         Noise only, no arrival, then the cases ``ranking`` and
+              ``ridge_lower``. Results compared with the cases.
 edges         Arrivals at hypotheses 0 and 11 and lags 1 and 254, and the     R8, A
-              span limit. Result compared with the case.
+              span limit, then the case ``ridge_upper``. Results compared
+              with the cases.
 boundary      Real-time stream with an arrival beyond block 3's span that     R8, A
               block 4 reports. Results compared with the case.
-saturated     Flat-topped saturated peak. Result compared with the case.      R5
+saturated     Flat-topped saturated peak, then the case ``ridge_mixed``.      R5
+              Results compared with the cases.
 overrun       The workload's samples at one per cycle, so block 3 is          R9, B
               skipped. Overrun flag, OVERRUNS, and the result of block 4
               compared. A packet is compared only when at most one block
@@ -97,9 +106,23 @@ overrun       The workload's samples at one per cycle, so block 3 is          R9
               overwrites ring data that it still reads.
 ============  ==============================================================  ========
 
-The case ``many`` (six arrivals, four reported) supplies the
-configuration and the expected result of block 2 in the backpressure and
-race runs.
+A run that processes more than one case resets the block between them
+and sends the configuration again. The case ``many`` (six arrivals, four
+reported) supplies the configuration and the expected result of block 2
+in the backpressure and race runs.
+
+Four cases test the peak search beyond the planted arrivals themselves.
+In ``ranking`` six candidates arrive in an order that places them at the
+head, in the middle and at the end of the list of four, and one finds
+the list full. The
+second entry and the candidate placed ahead of it first differ in power
+bit 13, so forcing that bit of the entry to 1 reverses their order. In ``ridge_upper``, ``ridge_mixed``
+and ``ridge_lower`` a strong arrival is planted next to a weaker one in
+the adjacent hypothesis, one lag away. The weaker cell passes every test
+of the specification, section 3.9, except the comparison with its strong
+diagonal neighbor. The three cases hold eight such cells, one for each
+diagonal neighbor and lag parity. The generator checks with the model
+that each of them would be reported if that one comparison were dropped.
 
 3. Limits of the bench
 ======================
@@ -109,6 +132,8 @@ memory, so it accepts any prefix of the words sent. It does not test the
 priority of the reset notice over other packets, the hold of the engine by
 an occupied result class, a reset during a result packet, or a run bit
 cleared while the engine waits for blocks, which the interface leaves
-open. The case files do not drive the transforms into saturation or the
+open. Every reset that it applies holds ``rst_n`` low for the four cycles
+or more that the interface requires, so state that only a shorter reset
+would leave behind is not tested. The case files do not drive the transforms into saturation or the
 plane shift to its extremes. Unknown values are only seen by a four-state
 simulator, because Verilator has two states.

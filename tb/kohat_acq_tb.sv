@@ -730,7 +730,7 @@ module kohat_acq_tb;
       case_interval = 1;
       $display("stream of the workload case at interval 1");
     end
-    watchdog_cycles = 200_000 + longint'(case_samples) * case_interval + 250_000;
+    watchdog_cycles = cycle + 200_000 + longint'(case_samples) * case_interval + 250_000;
     configure_and_run();
     start_stream(0, case_samples, case_interval);
     wait_stream_done();
@@ -785,6 +785,25 @@ module kohat_acq_tb;
     $display("%0d result packets, %0d skipped blocks, longest sample_ready low %0d cycles, block latency %0d cycles",
              results.size(), gaps, sample_ready_low_max, latency_max);
     if (name == "workload") $display("FIGURE block_cycles %0d", latency_max);
+  endtask
+
+  // Cases after the first start from a fresh reset, with the result lists
+  // cleared. Memory contents are kept, and the configuration is sent again.
+  task automatic run_data_cases(input string names[$]);
+    int notices;
+    foreach (names[i]) begin
+      if (i > 0) begin
+        expect_no_reply(20);
+        wait_sent();
+        notices = notice_count;
+        pulse_reset(6);
+        wait_reset_end();
+        wait_notice(notices);
+        results = {};
+        result_queue = {};
+      end
+      run_data_case(names[i], 1'b0);
+    end
   endtask
 
   // ==========================================================================
@@ -913,6 +932,47 @@ module kohat_acq_tb;
     // nothing changed by the refused packets
     for (int m = 0; m < 10; m++) mem_check(m, 0, memory_depth(m));
     expect_no_reply(100);
+    test_ring_reads();
+  endtask
+
+  // Sample n carries n itself, so every ring word tells the row that it
+  // came from. A read that meets a stream write and is not held back
+  // returns a word of another row.
+  task automatic ring_read_check(input int memory, input int row, input int words);
+    logic [31:0] data[$];
+    int          wrong;
+    int          sample;
+    mem_read(memory, row, words, data);
+    if (data.size() != words) return;
+    wrong = 0;
+    for (int i = 0; i < words; i++) begin
+      sample = int'(data[i][23:0]);
+      if (data[i][31:24] != 8'd0 || sample % 1024 != 2 * (row + i) + memory || sample >= sample_index) begin
+        if (wrong == 0) fail($sformatf("ring%0d row %0d reads %08h during the stream (%0d samples sent)",
+                                       memory, row + i, data[i], sample_index));
+        wrong++;
+      end
+    end
+    if (wrong > 1) fail($sformatf("ring%0d: %0d rows wrong in total", memory, wrong));
+  endtask
+
+  task automatic test_ring_reads();
+    int reads;
+    for (int i = 0; i < MAX_SAMPLES; i++) sample_memory[i] = 24'(i);
+    start_stream(0, 8192, 1);
+    while (sample_index < 1024) @(negedge clk);
+    reads = 0;
+    while (sample_index < 7000) begin
+      ring_read_check(1, 0, 512);
+      ring_read_check(0, 0, 512);
+      ring_read_check(1, 3 * reads + 1, 37);
+      ring_read_check(0, 3 * reads + 2, 40);
+      reads += 4;
+    end
+    wait_stream_done();
+    $display("%0d ring reads against a stream of one sample per cycle", reads);
+    reg_check(REG_STATUS, STATUS_HALTED | STATUS_ALIGNED);
+    expect_no_reply(100);
   endtask
 
   // ==========================================================================
@@ -1009,6 +1069,44 @@ module kohat_acq_tb;
       end
     end
     expect_no_reply(100);
+    reset_with_stalled_input();
+  endtask
+
+  // Reads against a stopped packet-out link stall the decoder with words
+  // waiting in its input skid buffer and on the link. None of them may be
+  // executed or counted as discarded after the reset.
+  task automatic reset_with_stalled_input();
+    packet p;
+    int    notices;
+    wait_sent();
+    rx_ready_mode = 3;
+    for (int i = 0; i < 8; i++) begin
+      send(header(OP_REG_READ, 4'd0, REG_ID));
+      reg_write(REG_THRESHOLD, 32'h00006000 + 32'(i));
+    end
+    repeat (200) @(negedge clk);
+    if (tx_queue.size() == 0 || !pkt_in_valid || pkt_in_ready)
+      fail("the decoder did not stall while packet-out was stopped");
+    $display("reset with %0d words waiting to go in", tx_queue.size() + 1);
+    tx_pause = 1'b1;
+    tx_queue = {};
+    notices = notice_count;
+    pulse_reset(6);
+    rx_ready_mode = 0;
+    wait_reset_end();
+    tx_pause = 1'b0;
+    if (reply_queue.size() != 0) fail("a read response left while packet-out was stopped");
+    reply_queue = {};
+
+    send_resync(RESYNC_RUN);
+    send(header(OP_REG_READ, 4'd0, REG_THRESHOLD));
+    wait_notice(notices);
+    get_reply(p);
+    if (p == null || p.word[0] != header(OP_REG_DATA, 4'd0, REG_THRESHOLD) || p.word[1] != 32'h400)
+      fail($sformatf("first reply after a reset with stalled input is %08h %08h, expected THRESHOLD = 400",
+                     p == null ? 32'hx : p.word[0], p == null ? 32'hx : p.word[1]));
+    reg_check(REG_STATUS, STATUS_HALTED | STATUS_ALIGNED);
+    expect_no_reply(100);
   endtask
 
   // ==========================================================================
@@ -1084,12 +1182,20 @@ module kohat_acq_tb;
     expect_error(code, detail, "error held behind a read response");
   endtask
 
+  task automatic reg_read_pending(input logic [7:0] index, input logic [31:0] value);
+    packet p;
+    get_reply(p);
+    if (p == null || p.word[0] != header(OP_REG_DATA, 4'd0, index) || p.word[1] != value)
+      fail($sformatf("register %02h read answered by %08h %08h", index, p == null ? 32'hx : p.word[0], p == null ? 32'hx : p.word[1]));
+  endtask
+
   task automatic test_backpressure();
     int          order_start;
     int          errors_seen;
     int          reads_seen;
     logic [31:0] value;
     longint      stalled;
+    longint      offered;
     load_case("many");
     watchdog_cycles = 400_000;
 
@@ -1107,8 +1213,23 @@ module kohat_acq_tb;
     mem_check(7, 100, 1);
     reg_check(REG_ID, ID_VALUE);
 
-    // responses pile up while packet-out is stopped
+    // a response is offered while packet-out is stopped
     tx_gap_percent = 0;
+    wait_sent();
+    expect_no_reply(40);
+    rx_ready_mode = 3;
+    @(negedge clk);
+    if (pkt_out_valid) fail("pkt_out_valid high with no packet due");
+    send(header(OP_REG_READ, 4'd0, REG_STATUS));
+    wait_sent();
+    offered = tx_last_cycle;
+    while (!pkt_out_valid && cycle < offered + 40) @(negedge clk);
+    if (!pkt_out_valid) fail("no response offered within 40 cycles of a read while pkt_out_ready is low");
+    else $display("response offered %0d cycles after the read while pkt_out_ready is low", cycle - offered);
+    rx_ready_mode = 1;
+    reg_read_pending(REG_STATUS, STATUS_HALTED | STATUS_ALIGNED);
+
+    // responses pile up while packet-out is stopped
     rx_ready_mode = 3;
     for (int i = 0; i < 12; i++) send(header(OP_REG_READ, 4'd0, (i % 2 == 0) ? REG_ID : REG_PLANE_SHIFT));
     repeat (600) @(negedge clk);
@@ -1402,10 +1523,10 @@ module kohat_acq_tb;
       "backpressure": test_backpressure();
       "malformed":    test_malformed();
       "race":         test_race();
-      "empty":        run_data_case("empty", 1'b0);
-      "edges":        run_data_case("edges", 1'b0);
+      "empty":        run_data_cases({"empty", "ranking", "ridge_lower"});
+      "edges":        run_data_cases({"edges", "ridge_upper"});
       "boundary":     run_data_case("boundary", 1'b0);
-      "saturated":    run_data_case("saturated", 1'b0);
+      "saturated":    run_data_cases({"saturated", "ridge_mixed"});
       "overrun":      run_data_case("overrun", 1'b1);
       default:        fail({"unknown test ", name});
     endcase

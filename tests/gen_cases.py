@@ -220,6 +220,46 @@ def check_block(name, detail, block, threshold, expected, planted_all, log):
         strongest_other * km.HYPOTHESES * km.LAGS / max(detail["plane_sum"], 1)))
 
 
+# ---------------------------------------------------------------- candidate tests
+
+NEIGHBOURS = {
+    "upper left": (-1, -1), "upper": (-1, 0), "upper right": (-1, 1), "left": (0, -1),
+    "right": (0, 1), "lower left": (1, -1), "lower": (1, 0), "lower right": (1, 1),
+}
+
+
+def failed_tests(plane, h, k):
+    """Neighbours of cell (h, k) that fail the comparisons of section 3.9."""
+    value = plane[h][k]
+    failed = []
+    for name, (dh, dk) in NEIGHBOURS.items():
+        other = km._cell(plane, h + dh, k + dk)
+        earlier = dh < 0 or (dh == 0 and dk < 0)
+        if (earlier and value <= other) or (not earlier and value < other):
+            failed.append(name)
+    return failed
+
+
+def rank(cells, stuck_entry=None, stuck_bit=None):
+    """The list of four of section 3.9, as (h, k, v) in descending power.
+
+    stuck_entry and stuck_bit force one power bit of one occupied entry to
+    1 in the comparison, to show that a case depends on that bit.
+    """
+    ranked = []
+    for cell in cells:
+        position = len(ranked)
+        for n, entry in enumerate(ranked):
+            power = entry[2] | (1 << stuck_bit) if n == stuck_entry else entry[2]
+            if power < cell[2]:
+                position = n
+                break
+        if position < 4:
+            ranked.insert(position, cell)
+            del ranked[4:]
+    return ranked
+
+
 # ---------------------------------------------------------------- cases
 
 class Case:
@@ -406,9 +446,90 @@ def many():
     return case
 
 
+def ranking():
+    """Insertion into the list of four, where bit 13 decides the order."""
+
+    # Five candidates below 8,192 arrive in scan order A, B, C, D, E with
+    # powers B > C > D > E > A, so the newcomer goes ahead of A while A is
+    # in each of the four entries in turn. Bit 13 of A alone would keep
+    # each newcomer behind it. Headroom 3 keeps every power below 8,192.
+    case = Case("ranking", 3, 1, 21, 60.0, [
+        Arrival(2, 1, 30.3, 121.0, 0.0),
+        Arrival(2, 3, 70.6, 155.0, 0.9),
+        Arrival(2, 5, 100.2, 115.0, 1.8),
+        Arrival(2, 7, 130.7, 137.0, 2.7),
+        Arrival(2, 9, 160.4, 128.5, 3.6),
+    ], 0x1400)
+    case.build(headroom=3)
+    detail = case.details[2]
+    cells = km.candidates(detail["plane"], SCALES, case.threshold, detail["plane_sum"])
+    for a in cells:
+        case.log.append("    candidate h=%d lag=%d power=%d" % a)
+    for planted in case.arrivals:
+        planted.reported = any(matches(a, planted, 2) for a in detail["arrivals"])
+    case.check()
+    powers = [v for h, k, v in cells]
+    if len(cells) != 5 or not powers[1] > powers[2] > powers[3] > powers[4] > powers[0] or powers[1] >= 8192:
+        raise GenerationError("ranking: candidate powers %s out of order" % powers)
+    reported = [a[:3] for a in detail["arrivals"]]
+    if rank(cells) != reported:
+        raise GenerationError("ranking: the list of four disagrees with the model")
+    for entry in range(4):
+        if rank(cells, entry, 13) == reported:
+            raise GenerationError("ranking: bit 13 of entry %d stuck at 1 changes nothing" % entry)
+    sensitive = [(n, b) for n in range(4) for b in range(16) if rank(cells, n, b) != reported]
+    case.log.append("  %d of 64 entry power bits stuck at 1 change the report" % len(sensitive))
+    return case
+
+
+def ridge(name, seed, pairs, threshold):
+    """Weak cells beside a stronger diagonal neighbour.
+
+    Each pair plants a strong arrival at the named neighbour of (h, k) and a
+    weaker one at (h, k). The weak cell must fail that neighbour's test and
+    no other, so the report changes when the test is dropped for lags of
+    its parity.
+    """
+    arrivals = []
+    for n, (h, k, neighbour) in enumerate(pairs):
+        dh, dk = NEIGHBOURS[neighbour]
+        weak = Arrival(2, h, k, 240.0, 2.0 * n + 1.0)
+        weak.reported = False
+        arrivals += [Arrival(2, h + dh, k + dk, 300.0, 2.0 * n), weak]
+    case = Case(name, 3, 1, seed, 60.0, arrivals, threshold)
+    case.build()
+    case.check()
+    detail = case.details[2]
+    plane = detail["plane"]
+    limit = threshold * detail["plane_sum"]
+    cells = km.candidates(plane, SCALES, threshold, detail["plane_sum"])
+    reported = [a[:3] for a in detail["arrivals"]]
+    if rank(cells) != reported:
+        raise GenerationError("%s: the list of four disagrees with the model" % name)
+    for h, k, neighbour in pairs:
+        failed = failed_tests(plane, h, k)
+        if failed != [neighbour]:
+            raise GenerationError("%s: cell h=%d lag=%d fails %s" % (name, h, k, failed))
+        if plane[h][k] * 786432 < 1.25 * limit:
+            raise GenerationError("%s: cell h=%d lag=%d is within 25 %% of the threshold" % (name, h, k))
+        loose = [(y, x, plane[y][x]) for y in range(km.HYPOTHESES) for x in range(1, km.LAGS - 1)
+                 if (y, x, plane[y][x]) in cells or
+                 (x % 2 == k % 2 and failed_tests(plane, y, x) == [neighbour]
+                  and plane[y][x] * 786432 > limit and x * SCALES[y] < 257 * 32768)]
+        if (h, k, plane[h][k]) not in rank(loose) or rank(loose) == reported:
+            raise GenerationError("%s: dropping the %s test leaves the report of h=%d lag=%d unchanged"
+                                  % (name, neighbour, h, k))
+        case.log.append("  h=%d lag=%d power=%d fails only the %s test, and is reported without it"
+                        % (h, k, plane[h][k], neighbour))
+    return case
+
+
 def generate(folder):
     reference = workload()
-    cases = [reference, empty(reference), edges(), boundary(), saturated(), many()]
+    cases = [reference, empty(reference), edges(), boundary(), saturated(), many(), ranking(),
+             ridge("ridge_upper", 22, [(2, 41, "upper left"), (6, 110, "upper left"), (9, 171, "upper right")], 0x1100),
+             ridge("ridge_mixed", 23, [(3, 40, "upper right"), (6, 121, "lower left"), (9, 180, "lower left")], 0x1200),
+             ridge("ridge_lower", 24, [(2, 61, "lower right"), (6, 140, "lower right")], 0x1800)]
     for case in cases:
         case.write(folder)
     return cases
@@ -422,7 +543,10 @@ def compare(fresh, committed):
             b = os.path.join(committed, name, f)
             if not os.path.exists(b) or not filecmp.cmp(a, b, shallow=False):
                 different.append(os.path.join(name, f))
-    extra = set(os.listdir(committed)) - set(os.listdir(fresh)) if os.path.isdir(committed) else set()
+    # folders without a case.hex hold other tests' fixtures, not cases
+    committed_cases = {name for name in os.listdir(committed)
+                       if os.path.exists(os.path.join(committed, name, "case.hex"))} if os.path.isdir(committed) else set()
+    extra = committed_cases - set(os.listdir(fresh))
     return different + sorted(extra)
 
 
