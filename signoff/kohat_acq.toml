@@ -7,7 +7,7 @@ design   = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/synth/kohat_acq.v"
+synth = "build/flow/1_synth.v"
 odb   = "build/flow/final/kohat_acq.odb"
 gds   = "build/flow/final/kohat_acq.gds"
 

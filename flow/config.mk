@@ -1,0 +1,87 @@
+# ============================================================================
+# config.mk : flow settings of kohat_acq by stage
+# ============================================================================
+
+# ---------------------------------------------------------------- design
+export DESIGN          = kohat_acq
+export RTL_FILES       = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+export THREADS        ?= 4
+
+# ---------------------------------------------------------------- kit
+export PLATFORM_DIR    = $(FLOW_HOME)/platforms/sky130hd
+export TECH_LEF        = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+export CELL_LEF        = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+export CELL_LIB_DIR    = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export SLOW_LIB        = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+export FAST_LIB        = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+export SRAM_DIR        = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+export SRAM_CELLS      = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+export RC_TCL          = $(PLATFORM_DIR)/setRC.tcl
+
+# Cells that the flow never uses: probes and power-domain cells.
+export DONT_USE_CELLS  = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* \
+                         sky130_fd_sc_hd__lpflow_*
+
+# ---------------------------------------------------------------- constraints
+export SDC_FUNC        = flow/constraints/func.sdc
+export SDC_SHIFT       = flow/constraints/shift.sdc
+
+# ---------------------------------------------------------------- synthesis
+# The delay-oriented map with Kogge-Stone carry chains, and no generic ABC
+# pass before it, which leaves ripple adders on sky130hd.
+export SYNTH_ABC_SCRIPT = $(FLOW_HOME)/scripts/abc_area.script
+export SYNTH_EXTRA_MAP  = $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+export SYNTH_PERIOD_PS  = 12500
+export TIE_CELL         = sky130_fd_sc_hd__conb_1
+export ABC_DRIVER_CELL  = sky130_fd_sc_hd__buf_4
+export ABC_LOAD_FF      = 10
+
+# Synthesis maps to plain flops only, which scan replacement swaps later.
+# Enable flops and latches have no scan twin, and the clock gates come from
+# their wrapper alone.
+export SYNTH_DONT_USE   = sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__edf* \
+                          sky130_fd_sc_hd__dl* sky130_fd_sc_hd__sdl*
+
+# ---------------------------------------------------------------- scan
+export SCAN_CHAINS     = 8
+
+# ---------------------------------------------------------------- floorplan
+export CORE_UTILIZATION = 45
+export CORE_ASPECT      = 1.6
+export CORE_MARGIN      = 20
+export SITE             = unithd
+export MACRO_TABLE      = flow/macros.tbl
+export MACRO_HALO       = 10
+export BAND_MIN         = 120
+export GCELL_PITCH      = 6.9
+export GCELL_PHASE      = 1.0
+export MOUTH_DENSITY    = 50
+export PIN_ORDER       ?= flow/pins/base.pins
+export PIN_START        = 6.0
+export SOUTH_PIN_CHANNEL = plane1 plane2
+export PIN_LAYER        = met2
+export PIN_PITCH        = 0.92
+export PIN_WIDTH        = 0.28
+export PIN_DEPTH        = 2.0
+
+# ---------------------------------------------------------------- power grid
+export TAP_CELL         = sky130_fd_sc_hd__tapvpwrvgnd_1
+export TAP_DISTANCE     = 14
+export RAIL_WIDTH       = 0.48
+export STRAP4_WIDTH     = 1.6
+export STRAP4_PITCH     = 27.14
+export STRAP5_WIDTH     = 1.6
+export STRAP5_PITCH     = 27.2
+
+# ---------------------------------------------------------------- placement
+export PLACE_DENSITY    = 0.60
+export MAX_ROUTING_LAYER = met4
+export MIN_ROUTING_LAYER = met1
+export ROUTE_ADJUSTMENT = met1 0.45 met2 0.35 met3 0.10 met4 0.10
+export SLEW_MARGIN      = 20
+export CAP_MARGIN       = 20
+export REPAIR_TIMING   ?= 1
+export GROUTE_ITERATIONS ?= 5
+
+# ---------------------------------------------------------------- reports
+export REPORT_PATHS     = 20
