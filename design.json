@@ -17,16 +17,31 @@
     "rtl/magnitude.sv",
     "rtl/peak_engine.sv",
     "rtl/acq_sequencer.sv",
+    "rtl/result_link.sv",
     "rtl/kohat_acq.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 12.5, "target_ns": 12.5}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "kohat_acq_tb",
-    "files": ["tb/kohat_acq_tb.sv"],
+    "files": [
+      "tb/kohat_acq_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 25,
     "plusargs": [
       "+test=workload",
@@ -45,9 +60,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/kohat_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/func.sdc"]},
-  "goal": {"figure": "bench_block_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_block_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -214,8 +214,6 @@ module kohat_acq
   );
 
   // ---------------------------------------------------------------- result path
-  // The result crosses from the south band to the packet encoder. One register
-  // stage sits between, so valid is held back until the stage has loaded.
   logic         seq_result_valid;
   logic         seq_result_ready;
   logic [31:0]  result_block;
@@ -224,9 +222,8 @@ module kohat_acq
   logic [255:0] arrival_words;
   logic [27:0]  plane_sum;
   logic [31:0]  result_header;
-  logic [351:0] result_words_d;
-  logic [351:0] result_words_q;
-  logic [1:0]   result_age_q;
+  logic [351:0] result_words;
+  logic [351:0] enc_result_words;
   logic         enc_result_valid;
   logic         enc_result_ready;
 
@@ -236,24 +233,18 @@ module kohat_acq
   assign result_header[15:8]  = {5'b00000, arrival_count};
   assign result_header[7:0]   = ~(MARKER ^ result_header[23:16] ^ result_header[15:8]);
 
-  assign result_words_d = {arrival_words, 4'h0, plane_sum, result_block, result_header};
+  assign result_words = {arrival_words, 4'h0, plane_sum, result_block, result_header};
 
-  always_ff @(posedge clk) begin
-    result_words_q <= result_words_d;
-  end
-
-  always_ff @(posedge clk or negedge rst_n_sync) begin
-    if (!rst_n_sync) begin
-      result_age_q <= 2'b00;
-    end else if (!seq_result_valid) begin
-      result_age_q <= 2'b00;
-    end else if (result_age_q != 2'b11) begin
-      result_age_q <= result_age_q + 2'b01;
-    end
-  end
-
-  assign enc_result_valid = seq_result_valid & (result_age_q == 2'b11);
-  assign seq_result_ready = enc_result_ready & enc_result_valid;
+  result_link u_result_link (
+    .clk          (clk),
+    .rst_n        (rst_n_sync),
+    .source_valid (seq_result_valid),
+    .source_ready (seq_result_ready),
+    .source_words (result_words),
+    .sink_valid   (enc_result_valid),
+    .sink_ready   (enc_result_ready),
+    .sink_words   (enc_result_words)
+  );
 
   packet_encoder u_packet_encoder (
     .clk           (clk),
@@ -281,7 +272,7 @@ module kohat_acq
     .rdata_valid   (bus_rdata_valid),
     .rdata         (bus_rdata_word),
     .result_valid  (enc_result_valid),
-    .result_words  (result_words_q),
+    .result_words  (enc_result_words),
     .result_ready  (enc_result_ready)
   );
 
