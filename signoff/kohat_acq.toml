@@ -57,3 +57,27 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by placement after synthesis; the RTL ties scan_out low"
+
+# ---------------------------------------------------------------- port budgets beyond the lock
+
+# sample_ready is a ready output toward the same neighbour as pkt_in_ready,
+# so it takes that budget.
+[[timing.port]]
+name      = "sample_ready"
+modes     = ["func"]
+output_ns = [0.0, 5.0]
+
+# Scan shift runs at 50 ns; every data port gets a fifth of the period each
+# way, the tester's own budget.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# ---------------------------------------------------------------- SRAM pins
+# The macros' typical view limits the slew at these pins to 0.04 ns, which no
+# cell of the kit meets; they are held to the SDC's max transition instead.
+[[timing.macro_pin]]
+name   = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM view's 0.04 ns slew limit on address and mask pins is below any sky130hd driver"
