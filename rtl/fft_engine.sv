@@ -46,30 +46,35 @@ module fft_engine
   // ==========================================================================
 
   logic [4:0] stage;
+  logic [4:0] next_stage;
   logic [9:0] count;
   logic [9:0] count_last;
+  logic       stage_end;
   logic       multiply;
   logic       inverse;
+  logic       final_stage;
+  logic [3:0] span_bit;
   logic       issue;
 
-  assign multiply = (stage == MULTIPLY_STAGE);
-  assign inverse  = (stage > MULTIPLY_STAGE);
-
-  // A butterfly stage issues 256 reads and then drains for seven cycles, the
-  // multiply pass 512 reads. The last stage waits one cycle more, so that
-  // its last write request has gone out before done.
+  // The stage decodes are registers loaded with the next stage's values, so
+  // that no datapath or address path starts at a decoder of the stage count.
   always_comb begin
     count_last = 10'd262;
     if (multiply) begin
       count_last = 10'd518;
     end
-    if (stage == LAST_STAGE) begin
+    if (final_stage) begin
       count_last = 10'd263;
     end
   end
 
-  assign issue = busy & (multiply ? ~count[9] : (count[9:8] == 2'd0));
+  assign stage_end  = (count == count_last);
+  assign next_stage = start ? 5'd0 : stage + 5'd1;
+  assign issue      = busy & (multiply ? ~count[9] : (count[9:8] == 2'd0));
 
+  // A butterfly stage issues 256 reads and then drains for seven cycles, the
+  // multiply pass 512 reads. The last stage waits one cycle more, so that
+  // its last write request has gone out before done.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy  <= 1'b0;
@@ -83,18 +88,33 @@ module fft_engine
         stage <= 5'd0;
         count <= 10'd0;
       end else if (busy) begin
-        if (count == count_last) begin
+        if (stage_end) begin
           count <= 10'd0;
-          if (stage == LAST_STAGE) begin
+          if (final_stage) begin
             busy <= 1'b0;
             done <= 1'b1;
           end else begin
-            stage <= stage + 5'd1;
+            stage <= next_stage;
           end
         end else begin
           count <= count + 10'd1;
         end
       end
+    end
+  end
+
+  // Stage decodes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      multiply    <= 1'b0;
+      inverse     <= 1'b0;
+      final_stage <= 1'b0;
+      span_bit    <= 4'd8;
+    end else if (start || (busy && stage_end && !final_stage)) begin
+      multiply    <= (next_stage == MULTIPLY_STAGE);
+      inverse     <= (next_stage > MULTIPLY_STAGE);
+      final_stage <= (next_stage == LAST_STAGE);
+      span_bit    <= (next_stage > MULTIPLY_STAGE) ? 4'(next_stage - 5'd10) : 4'(5'd8 - next_stage);
     end
   end
 
@@ -171,7 +191,6 @@ module fft_engine
 
   // Butterfly k of a stage pairs the point made by inserting a zero at bit
   // span_bit of k with the point that has a one there (L = 2^span_bit).
-  logic [3:0] span_bit;
   logic [8:0] index;
   logic [8:0] span;
   logic [8:0] low_mask;
@@ -182,7 +201,6 @@ module fft_engine
   logic [7:0] reversed;
   logic [7:0] angle;
 
-  assign span_bit  = inverse ? 4'(stage - 5'd10) : 4'(5'd8 - stage);
   assign index     = {1'b0, count[7:0]};
   assign span      = 9'd1 << span_bit;
   assign low_mask  = span - 9'd1;
@@ -271,12 +289,20 @@ module fft_engine
   logic [LOOP-2:0] pipe_we0;
   logic [LOOP-2:0] pipe_we1;
   logic [LOOP-2:0] pipe_lower_bank;
+  logic [LOOP-2:0] pipe_upper_bank;
+  logic [LOOP-2:0] pipe_multiply;
+  logic [2:0]      pipe_replica;
   logic [7:0]      pipe_row0 [LOOP-1];
   logic [7:0]      pipe_row1 [LOOP-1];
   logic            lower_bank;
+  logic            upper_bank;
+  logic            request_multiply;
 
+  // The multiply pass takes its single point through the upper point's path.
   always_ff @(posedge clk) begin
-    lower_bank <= point_bank;
+    lower_bank       <= point_bank;
+    upper_bank       <= point_bank ^ ~multiply;
+    request_multiply <= multiply;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -291,6 +317,9 @@ module fft_engine
 
   always_ff @(posedge clk) begin
     pipe_lower_bank <= {pipe_lower_bank[LOOP-3:0], lower_bank};
+    pipe_upper_bank <= {pipe_upper_bank[LOOP-3:0], upper_bank};
+    pipe_multiply   <= {pipe_multiply[LOOP-3:0], request_multiply};
+    pipe_replica    <= {pipe_replica[1:0], replica_rd_en};
     pipe_row0[0]    <= work0_rd_row;
     pipe_row1[0]    <= work1_rd_row;
     for (int n = 1; n < LOOP - 1; n++) begin
@@ -304,20 +333,19 @@ module fft_engine
   // ==========================================================================
 
   // Read data arrives three cycles after the request. Every 16x16 product is
-  // split on the multiplier's bytes into two 16x8 partial products.
-  logic        bank_a;
+  // split on the multiplier's bytes into two 16x8 partial products. Operand
+  // selects come straight from the request pipeline. The twiddle select is
+  // split over two registers, the imaginary half following the replica read
+  // enable, so that neither drives more than 16 muxes.
   logic [31:0] word_a;
   logic [31:0] word_b;
   logic [31:0] word_w;
 
   always_comb begin
-    bank_a = pipe_lower_bank[2];
-    word_b = (bank_a ^ ~multiply) ? work1_rdata : work0_rdata;
-    word_a = bank_a ? work1_rdata : work0_rdata;
-    word_w = multiply ? replica_rdata : {twiddle_imag, twiddle_real};
-    if (multiply) begin
-      word_a = 32'd0;
-    end
+    word_a = pipe_lower_bank[2] ? work1_rdata : work0_rdata;
+    word_b = pipe_upper_bank[2] ? work1_rdata : work0_rdata;
+    word_w[15:0]  = pipe_multiply[2] ? replica_rdata[15:0] : twiddle_real;
+    word_w[31:16] = pipe_replica[2] ? replica_rdata[31:16] : twiddle_imag;
   end
 
   logic signed [15:0] b_re;
@@ -356,18 +384,35 @@ module fft_engine
   // Multiply 2: products
   // ==========================================================================
 
+  // The rounding term of t goes in here, and butterfly products are
+  // doubled, so that the complex sum is a plain two-input add that drops 15
+  // bits in both modes: (2 p + 2^14) >>> 15 equals (p + 2^13) >>> 14. A
+  // doubled butterfly product stays within 2^30 because |w| <= 2^14.
+  logic               product_multiply;
+  logic signed [31:0] round;
+  logic signed [31:0] full_rr;
+  logic signed [31:0] full_ii;
+  logic signed [31:0] full_ri;
+  logic signed [31:0] full_ir;
   logic signed [31:0] product_rr;
   logic signed [31:0] product_ii;
   logic signed [31:0] product_ri;
   logic signed [31:0] product_ir;
   logic [31:0]        stage2_a;
 
+  assign product_multiply = pipe_multiply[3];
+  assign round            = product_multiply ? 32'sd16384 : 32'sd8192;
+  assign full_rr          = $signed({partial_rr_high, 8'd0}) + 32'(partial_rr_low) + round;
+  assign full_ii          = $signed({partial_ii_high, 8'd0}) + 32'(partial_ii_low);
+  assign full_ri          = $signed({partial_ri_high, 8'd0}) + 32'(partial_ri_low) + round;
+  assign full_ir          = $signed({partial_ir_high, 8'd0}) + 32'(partial_ir_low);
+
   always_ff @(posedge clk) begin
-    product_rr <= $signed({partial_rr_high, 8'd0}) + 32'(partial_rr_low);
-    product_ii <= $signed({partial_ii_high, 8'd0}) + 32'(partial_ii_low);
-    product_ri <= $signed({partial_ri_high, 8'd0}) + 32'(partial_ri_low);
-    product_ir <= $signed({partial_ir_high, 8'd0}) + 32'(partial_ir_low);
-    stage2_a   <= stage1_a;
+    product_rr <= product_multiply ? full_rr : full_rr <<< 1;
+    product_ii <= product_multiply ? full_ii : full_ii <<< 1;
+    product_ri <= product_multiply ? full_ri : full_ri <<< 1;
+    product_ir <= product_multiply ? full_ir : full_ir <<< 1;
+    stage2_a   <= product_multiply ? 32'd0 : stage1_a;
   end
 
   // ==========================================================================
@@ -377,7 +422,6 @@ module fft_engine
   // t = (sum + 2^13) >>> 14 for a butterfly, (sum + 2^14) >>> 15 for the
   // spectral multiply. The rounding term of rsh(a +- t, shift) is 2^(shift-1),
   // which equals shift for the values 0 to 2, and is added to a here.
-  logic signed [32:0] round;
   logic signed [32:0] sum_re;
   logic signed [32:0] sum_im;
   logic signed [17:0] t_re;
@@ -385,13 +429,12 @@ module fft_engine
   logic signed [16:0] a_re;
   logic signed [16:0] a_im;
 
-  assign round  = multiply ? 33'sd16384 : 33'sd8192;
-  assign sum_re = product_rr - product_ii + round;
-  assign sum_im = product_ri + product_ir + round;
+  assign sum_re = 33'(product_rr) - 33'(product_ii);
+  assign sum_im = 33'(product_ri) + 33'(product_ir);
 
   always_ff @(posedge clk) begin
-    t_re <= multiply ? sum_re[32:15] : sum_re[31:14];
-    t_im <= multiply ? sum_im[32:15] : sum_im[31:14];
+    t_re <= sum_re[32:15];
+    t_im <= sum_im[32:15];
     a_re <= $signed(stage2_a[15:0]) + $signed({15'd0, shift});
     a_im <= $signed(stage2_a[31:16]) + $signed({15'd0, shift});
   end

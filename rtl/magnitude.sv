@@ -28,15 +28,15 @@ module magnitude
 );
 
   // Read request to plane write request, in cycles
-  localparam int LOOP = 6;
+  localparam int LOOP = 7;
 
   // ==========================================================================
   // Run control
   // ==========================================================================
 
   // Step s issues row s for s below 128. Row 127's plane write goes out at
-  // step 134, and done follows in the next cycle.
-  localparam logic [7:0] LAST_STEP = 8'd134;
+  // step 135, and done follows in the next cycle.
+  localparam logic [7:0] LAST_STEP = 8'd135;
 
   logic [7:0] step;
 
@@ -148,8 +148,7 @@ module magnitude
   // Squares: byte products
   // ==========================================================================
 
-  // Row m of both banks holds lags 2m and 2m + 1, with lag 2m in bank
-  // parity(m). Each component y = 256 h + l (h signed, l unsigned) gives
+  // Each component y = 256 h + l (h signed, l unsigned) gives
   // y^2 = h^2 2^16 + h l 2^9 + l^2, with both byte squares folded.
   function automatic logic [15:0] square_unsigned(input logic [7:0] value);
     logic [15:0] sum;
@@ -168,6 +167,13 @@ module magnitude
     return 15'(square_unsigned({1'b0, value[6:0]})) + correction;
   endfunction
 
+  // ==========================================================================
+  // Lag pair
+  // ==========================================================================
+
+  // Row m of both banks holds lags 2m and 2m + 1, with lag 2m in bank
+  // parity(m). The pair is registered beside the squares, because the
+  // capture registers sit at the far working banks.
   logic        even_bank;
   logic [31:0] word_even;
   logic [31:0] word_odd;
@@ -177,9 +183,12 @@ module magnitude
     even_bank <= ^pipe_row[1];
   end
 
+  always_ff @(posedge clk) begin
+    word_even <= even_bank ? work1_rdata : work0_rdata;
+    word_odd  <= even_bank ? work0_rdata : work1_rdata;
+  end
+
   always_comb begin
-    word_even    = even_bank ? work1_rdata : work0_rdata;
-    word_odd     = even_bank ? work0_rdata : work1_rdata;
     component[0] = word_even[15:0];
     component[1] = word_even[31:16];
     component[2] = word_odd[15:0];

@@ -25,9 +25,9 @@ SOURCES = [
     os.path.join(HERE, "magnitude_tb.sv"),
 ]
 
-# Start pulse to done pulse: two cycles to the first read, 128 reads, six
+# Start pulse to done pulse: two cycles to the first read, 128 reads, seven
 # cycles from the last read to its plane write, and one cycle to done
-EXPECTED_CYCLES = 136
+EXPECTED_CYCLES = 137
 
 
 # ---------------------------------------------------------------- runs
