@@ -253,18 +253,18 @@ fast enough to skip blocks can also overwrite the ring while a block is
 processed, so the results next to a flagged packet are not reliable. The words of
 the packet are listed in the next table.
 
-====  =============================================================
-Word  Content
-====  =============================================================
-0     header
-1     block number N, counted from 0 for the first complete block
-      after reset
-2     plane sum S over the block's 3,072 plane values
-3, 4  arrival 0 (the strongest), words A and B
-5, 6  arrival 1
-7, 8  arrival 2
-9, 10 arrival 3
-====  =============================================================
+=====  =============================================================
+Word   Content
+=====  =============================================================
+0      header
+1      block number N, counted from 0 for the first complete block
+       after reset
+2      plane sum S over the block's 3,072 plane values
+3, 4   arrival 0 (the strongest), words A and B
+5, 6   arrival 1
+7, 8   arrival 2
+9, 10  arrival 3
+=====  =============================================================
 
 The arrival words are described in the next table. Arrival slots beyond
 the arrival count hold 0.

@@ -310,14 +310,16 @@ pass is needed between the three passes.
 4.3 Resampler
 -------------
 
-The resampler keeps the eight samples of its tap window in registers. A
-position accumulator steps by the hypothesis's scale, and its top fraction
-bits select the phase. With four columns an output takes two cycles (taps
+The resampler keeps the samples of its tap window in two in-order queues,
+one for each ring bank, whose heads are samples i and i + 1. A position
+accumulator steps by the hypothesis's scale, and its top fraction bits
+select the phase. With four columns an output takes two cycles (taps
 0 to 3 from coefficient row 2p, then taps 4 to 7 from row 2p + 1), with
 two columns four cycles. Each cycle reads 64 coefficient bits, one word
 from each coefficient bank at the same row. The multipliers are pipelined
-over two stages and followed by an adder tree, accumulation over
-8 / ``COLUMNS`` cycles, rounding and saturation to 16 bits.
+as Booth multipliers whose sum and carry enter one column tree, followed
+by accumulation over 8 / ``COLUMNS`` cycles, rounding and saturation to 16
+bits. A hypothesis takes 2,061 cycles at two columns and 1,037 at four.
 
 From one output to the next the window advances by one or two samples,
 since the scale lies between 1 and 1.49. Consecutive samples lie in
@@ -336,7 +338,7 @@ The stream writes a bank at most once every two cycles, and once every
 
 The magnitude unit reads row m of both working banks in one cycle, which
 holds lags 2m and 2m + 1, and writes one plane row with both values. Its
-pass takes 128 + 7 cycles. Hypothesis h is held in bank h mod 3 at rows
+pass takes 128 + 9 cycles. Hypothesis h is held in bank h mod 3 at rows
 (h / 3) x 128 to (h / 3) x 128 + 127, as given in the interface document,
 section 4.5. Three consecutive hypotheses therefore lie in three different
 banks, and the peak engine reads rows h - 1, h and h + 1 in one cycle, two
@@ -353,14 +355,27 @@ for each region that it passes: the north tier (``ring0``, ``ring1``,
 ``coef1``) and the south tier (``plane0`` to ``plane2``). Read data return
 with one fixed latency for every memory, so the packet encoder issues a
 read only when its buffer has room for every read in flight. The stream's
-ring writes travel with the bus at the same delay. A bus access to ring
+ring writes travel with the bus at the same delay. Read data return nine
+cycles after the bus takes the read. A bus access to ring
 bank b is held in a cycle in which the stream writes bank b, so the two
 never meet at the wrapper. The bus reports itself empty when no access is
 in flight, and the engine leaves the halted state only then. The bus
 carries no throughput, because it is used only while the engine is
 halted.
 
-4.6 Clock gating of units
+4.6 Result link
+---------------
+
+The result packet crosses the die from the peak engine in the south band
+to the packet encoder at the west end of the north band. Its eleven words
+move one per cycle over 32 wires, with a register stage at the source and
+one in the middle tier, into an assembly register beside the encoder. The
+encoder is offered the result once all words have arrived, 13 cycles after
+the sequencer offers it. A 352-bit parallel path took a large share of
+the tracks through the middle tier's channels, where the first global
+route of the placed design overflowed.
+
+4.7 Clock gating of units
 -------------------------
 
 The resampler, the FFT engine and the peak engine each run on a gated
@@ -472,30 +487,31 @@ write wins over a resampler read and over the load bus on a ring bank
 ==========================
 
 The cycles of one block are derived in the next table for the two ends of
-the column range.
+the column range, from the units' own counts.
 
-==========================================  ==========  ==========
-Phase                                       4 columns   2 columns
-==========================================  ==========  ==========
-Resampling, 512 outputs at 8 / COLUMNS      1,040       2,064
-Forward transform, 9 x (256 + 7)            2,367       2,367
-Spectral multiply, 512 + 7                  519         519
-Inverse transform, 9 x (256 + 7)            2,367       2,367
-Magnitude, 128 + 7                          135         135
-One hypothesis                              6,428       7,452
-Twelve hypotheses                           77,136      89,424
-Peak search, 12 x 128 and interpolation     1,800       1,800
-Block                                       78,936      91,224
-==========================================  ==========  ==========
+==========================================  ===============  ===============
+Phase                                       4 columns        2 columns
+==========================================  ===============  ===============
+Resampling, 512 outputs at 8 / COLUMNS      1,037            2,061
+Forward transform, 9 x (256 + 7)            2,367            2,367
+Spectral multiply, 512 + 7                  519              519
+Inverse transform, 9 x (256 + 7) + 2        2,369            2,369
+Magnitude, 128 + 9                          137              137
+Hand-overs between units                    about 3          about 3
+One hypothesis                              about 6,432      about 7,456
+Twelve hypotheses                           about 77,180     about 89,470
+Peak search, 12 x 129 + 29 per arrival      1,548 to 1,665   1,548 to 1,665
+Result link and hand-over                   about 15         about 15
+Block                                       about 78,800     about 91,150
+==========================================  ===============  ===============
 
-Resampling takes 512 outputs at 2 or 4 cycles each plus 16 cycles of
-pipeline. A block must finish within 102,400 cycles, which leaves
-23,464 cycles (23%) at four columns and 11,176 cycles (11%) at two for
-the sequencer's hand-overs and a held result packet. The testbench prints
-``FIGURE block_cycles N`` from its sustained workload, and sign-off
-bounds that figure at 102,400. The first synthesis counts the cells of
-each unit, and ``COLUMNS`` is then set within 2 to 4 to come nearest the
-planned cell total.
+A block must finish within 102,400 cycles, which leaves about 23% at four
+columns and 11% at two. The testbench prints ``FIGURE block_cycles N``
+from its sustained workload, measured from the last sample of a block to
+the first word of its result packet, and sign-off bounds that figure at
+102,400. The first synthesis counted 49,932 cells at four columns and
+44,902 at two, so ``RESAMPLER_COLUMNS`` is 2, the count nearest the planned
+total. The workload run then measures 91,071 cycles.
 
 7.1 Window
 ----------

@@ -75,10 +75,11 @@ backpressure  Single-cycle ready pulses on packet-out and gaps on packet-in   R4
               during read responses and a result packet. A read response
               offered within 40 cycles while ``pkt_out_ready`` is low.
               Twelve reads against a stopped packet-out link stall
-              packet-in and are then answered in order. Three errors, two memory reads and a
-              register read queued behind a stopped link come out with each
-              class in its own order. A read response, an error and the
-              result packet waiting together leave in that order.
+              packet-in and are then answered in order. Three errors, two
+              memory reads and a register read queued behind a stopped
+              link come out with each class in its own order. A read
+              response, an error and the result packet waiting together
+              leave in that order.
 malformed     Bad marker, bad check byte, four unknown opcodes, a resync      R6, D
               run one word short, header-shaped payload while unaligned,
               resync words between packets, and a DISCARDED count that
@@ -114,9 +115,9 @@ in the backpressure and race runs.
 Four cases test the peak search beyond the planted arrivals themselves.
 In ``ranking`` six candidates arrive in an order that places them at the
 head, in the middle and at the end of the list of four, and one finds
-the list full. The
-second entry and the candidate placed ahead of it first differ in power
-bit 13, so forcing that bit of the entry to 1 reverses their order. In ``ridge_upper``, ``ridge_mixed``
+the list full. The second entry and the candidate placed ahead of it
+first differ in power bit 13, so forcing that bit of the entry to 1
+reverses their order. In ``ridge_upper``, ``ridge_mixed``
 and ``ridge_lower`` a strong arrival is planted next to a weaker one in
 the adjacent hypothesis, one lag away. The weaker cell passes every test
 of the specification, section 3.9, except the comparison with its strong

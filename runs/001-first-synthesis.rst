@@ -1,6 +1,6 @@
-=======================================
+=========================================
 Run 001: first synthesis and column count
-=======================================
+=========================================
 
 The first synthesis of the whole design counted the cells of each unit at
 four and at two resampler columns, to choose ``RESAMPLER_COLUMNS`` within
@@ -14,12 +14,12 @@ it, so the counts hold no repair buffers.
 
 The totals are given in the next table.
 
-=======  ===========  =================  ==================
+=======  ===========  ==================  ====================
 Columns  Flat cells   Hierarchical cells  Block cycles (bench)
-=======  ===========  =================  ==================
-4        49,932       63,458             78,761
-2        44,902       58,009             91,049
-=======  ===========  =================  ==================
+=======  ===========  ==================  ====================
+4        49,932       63,458              78,761
+2        44,902       58,009              91,049
+=======  ===========  ==================  ====================
 
 The hierarchical count by unit at two columns is given in the next table
 (Yosys ``stat``, cells).

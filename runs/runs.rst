@@ -1,0 +1,14 @@
+==============
+Kohat-ACQ runs
+==============
+
+Every run that decided something is listed in the next table, newest last.
+Setup is timed at ss_100C_1v60 with 5% OCV and 375 ps uncertainty, and hold
+at ff_n40C_1v95. Area is standard-cell area without macros. A dash marks a
+figure that the stage does not give.
+
+====  ====================  ==========  =======  ========  =======  ========  =====  =========  =====================
+Run   Change                Stage       WNS ns   TNS ns    Hold ns  Overflow  DRC    Area um2   Record
+====  ====================  ==========  =======  ========  =======  ========  =====  =========  =====================
+001   first synthesis       synthesis   --       --        --       --        --     319,509    001-first-synthesis
+====  ====================  ==========  =======  ========  =======  ========  =====  =========  =====================
