@@ -115,3 +115,7 @@ do-%:
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# ---------------------------------------------------------------- later stages and tests
+include flow/backend.mk
+include flow/project.mk

@@ -77,7 +77,6 @@ module kohat_acq
   logic [9:0]   bus_we;
   logic [89:0]  bus_row;
   logic [319:0] bus_wdata;
-  logic [319:0] bus_rdata;
 
   logic [9:0]   eng0_en;
   logic [9:0]   eng0_we;
@@ -85,8 +84,8 @@ module kohat_acq
   logic [31:0]  eng0_wdata [10];
   logic [9:0]   eng1_en;
   logic [8:0]   eng1_row [10];
-  logic [31:0]  rdata0 [10];
-  logic [31:0]  rdata1 [10];
+  logic [319:0] rdata0;
+  logic [319:0] rdata1;
 
   logic [1:0]   ring_stream_we;
   logic [8:0]   ring_stream_row;
@@ -302,7 +301,7 @@ module kohat_acq
     .ring_stream_we    (ring_stream_we),
     .ring_stream_row   (ring_stream_row),
     .ring_stream_wdata (ring_stream_wdata),
-    .mem_rdata         (bus_rdata)
+    .mem_rdata         (rdata0)
   );
 
   // ---------------------------------------------------------------- sequencer
@@ -393,12 +392,12 @@ module kohat_acq
     .ring1_rd_en      (res_ring1_rd_en),
     .ring1_rd_row     (res_ring1_rd_row),
     .ring_stream_busy (ring_stream_we),
-    .ring0_rdata      (rdata0[0]),
-    .ring1_rdata      (rdata0[1]),
+    .ring0_rdata      (rdata0[0 +: 32]),
+    .ring1_rdata      (rdata0[32 +: 32]),
     .coef_rd_en       (res_coef_rd_en),
     .coef_rd_row      (res_coef_rd_row),
-    .coef0_rdata      (rdata0[2]),
-    .coef1_rdata      (rdata0[3]),
+    .coef0_rdata      (rdata0[64 +: 32]),
+    .coef1_rdata      (rdata0[96 +: 32]),
     .work0_we         (res_work0_we),
     .work1_we         (res_work1_we),
     .work_wr_row      (res_work_wr_row),
@@ -432,8 +431,8 @@ module kohat_acq
     .work0_rd_row   (fft_work0_rd_row),
     .work1_rd_en    (fft_work1_rd_en),
     .work1_rd_row   (fft_work1_rd_row),
-    .work0_rdata    (rdata1[4]),
-    .work1_rdata    (rdata1[5]),
+    .work0_rdata    (rdata1[128 +: 32]),
+    .work1_rdata    (rdata1[160 +: 32]),
     .work0_we       (fft_work0_we),
     .work0_wr_row   (fft_work0_wr_row),
     .work0_wdata    (fft_work0_wdata),
@@ -442,7 +441,7 @@ module kohat_acq
     .work1_wdata    (fft_work1_wdata),
     .replica_rd_en  (fft_replica_rd_en),
     .replica_rd_row (fft_replica_rd_row),
-    .replica_rdata  (rdata0[6])
+    .replica_rdata  (rdata0[192 +: 32])
   );
 
   // ---------------------------------------------------------------- magnitude
@@ -465,8 +464,8 @@ module kohat_acq
     .plane_sum    (plane_sum),
     .work_rd_en   (mag_work_rd_en),
     .work_rd_row  (mag_work_rd_row),
-    .work0_rdata  (rdata1[4]),
-    .work1_rdata  (rdata1[5]),
+    .work0_rdata  (rdata1[128 +: 32]),
+    .work1_rdata  (rdata1[160 +: 32]),
     .plane_we     (mag_plane_we),
     .plane_wr_row (mag_plane_wr_row),
     .plane_wdata  (mag_plane_wdata)
@@ -489,9 +488,9 @@ module kohat_acq
     .plane0_rd_row (peak_plane_rd_row[0]),
     .plane1_rd_row (peak_plane_rd_row[1]),
     .plane2_rd_row (peak_plane_rd_row[2]),
-    .plane0_rdata  (rdata0[7]),
-    .plane1_rdata  (rdata0[8]),
-    .plane2_rdata  (rdata0[9]),
+    .plane0_rdata  (rdata0[224 +: 32]),
+    .plane1_rdata  (rdata0[256 +: 32]),
+    .plane2_rdata  (rdata0[288 +: 32]),
     .arrival_count (arrival_count),
     .arrival_words (arrival_words)
   );
@@ -545,34 +544,43 @@ module kohat_acq
   end
 
   // ---------------------------------------------------------------- memories
-  for (genvar m = 0; m < 10; m++) begin : g_memory
-    localparam int ROWS = (m >= 2 && m <= 5) ? 256 : 512;
+  for (genvar memory = 0; memory < 10; memory++) begin : g_memory
+    localparam int ROWS = (memory >= 2 && memory <= 5) ? 256 : 512;
     localparam int AW   = (ROWS == 512) ? 9 : 8;
+
+    logic [31:0] read0;
+    logic [31:0] read1;
 
     sram_wrapper #(
       .ROWS (ROWS),
-      .DUAL (m == 4 || m == 5)
+      .DUAL (memory == 4 || memory == 5)
     ) u_sram (
       .clk          (clk),
       .rst_n        (rst_n_sync),
-      .stream_we    ((m < 2) ? ring_stream_we[m % 2] : 1'b0),
+      .stream_we    ((memory < 2) ? ring_stream_we[memory % 2] : 1'b0),
       .stream_row   (ring_stream_row[AW-1:0]),
       .stream_wdata (ring_stream_wdata),
-      .bus_en       (bus_en[m]),
-      .bus_we       (bus_we[m]),
-      .bus_row      (bus_row[9*m +: AW]),
-      .bus_wdata    (bus_wdata[32*m +: 32]),
-      .eng0_en      (eng0_en[m]),
-      .eng0_we      (eng0_we[m]),
-      .eng0_row     (eng0_row[m][AW-1:0]),
-      .eng0_wdata   (eng0_wdata[m]),
-      .eng1_en      (eng1_en[m]),
-      .eng1_row     (eng1_row[m][AW-1:0]),
-      .rdata0       (rdata0[m]),
-      .rdata1       (rdata1[m])
+      .bus_en       (bus_en[memory]),
+      .bus_we       (bus_we[memory]),
+      .bus_row      (bus_row[9*memory +: AW]),
+      .bus_wdata    (bus_wdata[32*memory +: 32]),
+      .eng0_en      (eng0_en[memory]),
+      .eng0_we      (eng0_we[memory]),
+      .eng0_row     (eng0_row[memory][AW-1:0]),
+      .eng0_wdata   (eng0_wdata[memory]),
+      .eng1_en      (eng1_en[memory]),
+      .eng1_row     (eng1_row[memory][AW-1:0]),
+      .rdata0       (read0),
+      .rdata1       (read1)
     );
-
-    assign bus_rdata[32*m +: 32] = rdata0[m];
   end
+
+  // read data by memory number
+  assign rdata0 = {g_memory[9].read0, g_memory[8].read0, g_memory[7].read0, g_memory[6].read0,
+                   g_memory[5].read0, g_memory[4].read0, g_memory[3].read0, g_memory[2].read0,
+                   g_memory[1].read0, g_memory[0].read0};
+  assign rdata1 = {g_memory[9].read1, g_memory[8].read1, g_memory[7].read1, g_memory[6].read1,
+                   g_memory[5].read1, g_memory[4].read1, g_memory[3].read1, g_memory[2].read1,
+                   g_memory[1].read1, g_memory[0].read1};
 
 endmodule

@@ -329,6 +329,16 @@ module peak_engine
   // ---------------------------------------------------------------- read tags
   // Tag 0 travels with the request registers, tag 3 with the returning data.
   tag_t read_tag [4];
+  tag_t tag0;
+  tag_t tag1;
+  tag_t tag2;
+  tag_t tag3;
+
+  // Named copies of the tag stages, read field by field below.
+  assign tag0 = read_tag[0];
+  assign tag1 = read_tag[1];
+  assign tag2 = read_tag[2];
+  assign tag3 = read_tag[3];
   tag_t window_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -359,7 +369,7 @@ module peak_engine
   assign bank_word[0] = plane0_rdata;
   assign bank_word[1] = plane1_rdata;
   assign bank_word[2] = plane2_rdata;
-  assign data_h       = read_tag[3].h;
+  assign data_h       = tag3.h;
   assign up_word      = data_h == 4'd0  ? 32'd0 : bank_word[bank_of(data_h - 4'd1)];
   assign centre_word  = bank_word[bank_of(data_h)];
   assign down_word    = data_h == 4'd11 ? 32'd0 : bank_word[bank_of(data_h + 4'd1)];
@@ -370,7 +380,7 @@ module peak_engine
   logic [15:0] down   [4];
 
   always_ff @(posedge clk) begin
-    if (read_tag[3].valid) begin
+    if (tag3.valid) begin
       up[0]     <= up[2];
       up[1]     <= up[3];
       up[2]     <= up_word[15:0];
@@ -392,12 +402,12 @@ module peak_engine
   logic [23:0] even_position;
 
   always_ff @(posedge clk) begin
-    scale_now <= scales[16 * read_tag[2].h +: 16];
+    scale_now <= scales[16 * tag2.h +: 16];
   end
 
   always_ff @(posedge clk) begin
-    if (read_tag[3].valid && read_tag[3].scan) begin
-      if (read_tag[3].m == 7'd0) begin
+    if (tag3.valid && tag3.scan) begin
+      if (tag3.m == 7'd0) begin
         odd_position  <= '0;
         even_position <= '0;
       end else begin
@@ -464,10 +474,10 @@ module peak_engine
     end
   end
 
-  assign pipe_empty = ~read_tag[0].valid
-                    & ~read_tag[1].valid
-                    & ~read_tag[2].valid
-                    & ~read_tag[3].valid
+  assign pipe_empty = ~tag0.valid
+                    & ~tag1.valid
+                    & ~tag2.valid
+                    & ~tag3.valid
                     & ~window_tag.valid
                     & ~candidate_valid;
 

@@ -1,0 +1,62 @@
+# ============================================================================
+# project.mk : test, sign-off and unit bench targets
+# ============================================================================
+
+SIGNOFF_CONFIG := signoff/kohat_acq.toml
+SIGNOFF_CORES  ?= 8
+CI_OUT         := build/ci
+UNIT_BENCHES   := tests/unit/fft/fft_unit.py tests/unit/magnitude/magnitude_unit.py \
+                  tests/unit/resampler/run_resampler.py tests/unit/peak/run_peak.py
+
+.PHONY: test model-test case-check function early own-checks unit signoff signoff-run
+
+# ---------------------------------------------------------------- CI test
+# Every step runs, and the last line counts the steps that passed and failed.
+TEST_STEPS := model-test case-check function ci-flow early own-checks unit
+
+test:
+	@mkdir -p $(CI_OUT)
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	  echo "==== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); \
+	  else failed=$$((failed+1)); echo "==== $$step FAILED"; fi; \
+	done; \
+	echo "test: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+model-test:
+	python3 -m pytest -q model/test_model.py
+
+case-check:
+	python3 tests/gen_cases.py --check
+
+function:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+
+early: $(BUILD)/5_global_place.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD)/5_global_place.odb --out $(CI_OUT)/early
+
+own-checks:
+	$(MAKE) --no-print-directory four-state-sim
+	$(MAKE) --no-print-directory test-backend-checks
+
+unit:
+	@for bench in $(UNIT_BENCHES); do \
+	  echo "---- $$bench"; python3 $$bench || exit 1; \
+	done
+	$(MAKE) --no-print-directory -C tests/unit/control
+
+# ---------------------------------------------------------------- sign-off
+# From a clean checkout: every stage to GDS and the views, the whole command,
+# then the project's own checks on the routed design.
+signoff: views
+	$(MAKE) --no-print-directory signoff-run
+
+signoff-run:
+	-signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) 2>&1 | tee $(BUILD)/logs/signoff.log
+	$(MAKE) --no-print-directory clock-report
+	$(MAKE) --no-print-directory scan-shift-sim
+	$(MAKE) --no-print-directory four-state-sim
+	CHECK_DATABASE=$(FINAL).odb $(OPENROAD) scripts/check_floorplan.tcl
+	tail -1 $(BUILD)/logs/signoff.log | grep -q "SIGNOFF PASS"
