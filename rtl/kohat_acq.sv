@@ -367,14 +367,7 @@ module kohat_acq
   logic [7:0]  res_work_wr_row;
   logic [31:0] res_work_wdata;
 
-  always_comb begin
-    scale_selected = scales[15:0];
-    for (int h = 1; h < HYPOTHESES; h++) begin
-      if (hypothesis == 4'(h)) begin
-        scale_selected = scales[16*h +: 16];
-      end
-    end
-  end
+  assign scale_selected = scale_of(scales, hypothesis);
 
   resampler #(
     .COLUMNS (RESAMPLER_COLUMNS)
@@ -472,14 +465,20 @@ module kohat_acq
   );
 
   // ---------------------------------------------------------------- peak engine
+  logic [3:0]  peak_scale_select;
+  logic [15:0] peak_scale;
   logic [2:0]  peak_plane_rd_en;
+
+  assign peak_scale = scale_of(scales, peak_scale_select);
+
   logic [8:0]  peak_plane_rd_row [3];
 
   peak_engine u_peak_engine (
     .clk           (peak_clk),
     .rst_n         (rst_n_sync),
     .start         (peak_start),
-    .scales        (scales),
+    .scale_select  (peak_scale_select),
+    .scale         (peak_scale),
     .threshold     (threshold),
     .plane_sum     (plane_sum),
     .busy          (peak_busy),

@@ -56,4 +56,14 @@ package kohat_pkg;
 
   localparam int          HYPOTHESES  = 12;
 
+  // ---------------------------------------------------------------- scale select
+  function automatic logic [15:0] scale_of(input logic [191:0] scales, input logic [3:0] hypothesis);
+    scale_of = scales[15:0];
+    for (int h = 1; h < HYPOTHESES; h++) begin
+      if (hypothesis == 4'(h)) begin
+        scale_of = scales[16*h +: 16];
+      end
+    end
+  endfunction
+
 endpackage

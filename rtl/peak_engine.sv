@@ -9,7 +9,8 @@ module peak_engine
   input  logic         rst_n,
 
   input  logic         start,
-  input  logic [191:0] scales,
+  output logic [3:0]   scale_select,
+  input  logic [15:0]  scale,
   input  logic [15:0]  threshold,
   input  logic [27:0]  plane_sum,
   output logic         busy,
@@ -401,8 +402,12 @@ module peak_engine
   logic [23:0] odd_position;
   logic [23:0] even_position;
 
+  // The twelve scale registers stay beside the register file; only the
+  // selected one crosses to this unit.
+  assign scale_select = tag2.h;
+
   always_ff @(posedge clk) begin
-    scale_now <= scales[16 * tag2.h +: 16];
+    scale_now <= scale;
   end
 
   always_ff @(posedge clk) begin

@@ -21,6 +21,7 @@ module peak_engine_tb;
 
   logic         start = 1'b0;
   logic [191:0] scales = '0;
+  logic [3:0]   scale_select;
   logic [15:0]  threshold = '0;
   logic [27:0]  plane_sum = '0;
   logic         busy;
@@ -51,7 +52,8 @@ module peak_engine_tb;
     .clk           (gclk),
     .rst_n         (rst_n),
     .start         (start),
-    .scales        (scales),
+    .scale_select  (scale_select),
+    .scale         (scales[16 * scale_select +: 16]),
     .threshold     (threshold),
     .plane_sum     (plane_sum),
     .busy          (busy),
