@@ -425,9 +425,10 @@ at the cleared registers and as setup at the pin registers. At the next
 edge the pin registers load the sources' reset values, so the macros see
 only clocked changes and keep their contents.
 
-In ``test_mode`` the raw ``rst_n`` drives the reset tree. The
-synchronizer's own flops lie on the scan chains, and their shifted values
-would otherwise reset other flops during shift.
+In ``test_mode`` the raw ``rst_n`` drives the reset tree, so that a flop
+is never reset while the chains shift. Both synchronizer flops are left
+off the scan chains, so that no chain ends on the synchronizer's first
+stage and the shift never disturbs the reset.
 
 ``clk`` must run while ``rst_n`` is low, and ``rst_n`` must stay low for
 at least four cycles. The block has one reset domain, and what a reset

@@ -30,11 +30,15 @@ load_ff = 10
 
 # ---------------------------------------------------------------- macros
 
+# The kit's LEFs give the input pins no gate area, so the flow reads copies
+# with ANTENNAGATEAREA on every input, made by flow/backend.mk.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/flow/lef/sky130_sram_2kbyte_1rw1r_32x512_8_antenna.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/flow/lef/sky130_sram_1kbyte_1rw1r_32x256_8_antenna.lef"
 
 # ---------------------------------------------------------------- crossings
 
@@ -54,7 +58,7 @@ reason = "in test mode rst_n drives the reset tree directly and is held high by 
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_out*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by placement after synthesis; the RTL ties scan_out low"
 

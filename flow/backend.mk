@@ -1,0 +1,92 @@
+# ============================================================================
+# backend.mk : scan stitching, clock tree, routing and hand-off views
+# ============================================================================
+
+# ---------------------------------------------------------------- settings
+# Timing repair after the tree and after global routing overfixes by these
+# margins (ns), which the sign-off extraction then eats into.
+export SETUP_MARGIN ?= 0.05
+export HOLD_MARGIN  ?= 0.10
+
+FINAL        := $(BUILD)/final/$(DESIGN)
+VIEWS_OUT    := $(BUILD)/views_out
+ANTENNA_LEFS := $(foreach cell,$(SRAM_CELLS),$(BUILD)/lef/$(cell)_antenna.lef)
+CHECKS       := tests/checks
+
+.PHONY: stitch cts global-route route finish gds views clock-report \
+        scan-shift-sim four-state-sim test-backend-checks
+
+# ---------------------------------------------------------------- SRAM antenna views
+# Run-time copies of the kit's SRAM LEFs with a gate area on every input pin,
+# which routing, the GDS and sign-off ([[macro]] lef) all read.
+$(BUILD)/lef/%_antenna.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(@D)
+	awk '{ print } /^ *DIRECTION INPUT *;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@.tmp
+	test $$(grep -c ANTENNAGATEAREA $@.tmp) -eq $$(grep -c "DIRECTION INPUT" $<) -a $$(grep -c ANTENNAGATEAREA $@.tmp) -gt 0
+	mv $@.tmp $@
+
+# ---------------------------------------------------------------- scan chains
+stitch: $(BUILD)/7_stitch.odb
+
+$(BUILD)/7_stitch.odb $(BUILD)/scan_chains.txt &: $(BUILD)/6_place.odb $(SCRIPTS)/scan_stitch.tcl
+	$(call run_openroad,scan_stitch)
+
+# ---------------------------------------------------------------- clock tree
+cts: $(BUILD)/8_cts.odb
+
+$(BUILD)/8_cts.odb: $(BUILD)/7_stitch.odb $(SCRIPTS)/cts.tcl $(SDC_FUNC)
+	$(call run_openroad,cts)
+
+# ---------------------------------------------------------------- routing
+global-route: $(BUILD)/9_groute.odb
+
+$(BUILD)/9_groute.odb: $(BUILD)/8_cts.odb $(SCRIPTS)/groute.tcl $(ANTENNA_LEFS)
+	$(call run_openroad,groute)
+
+route: $(BUILD)/10_route.odb
+
+$(BUILD)/10_route.odb: $(BUILD)/9_groute.odb $(SCRIPTS)/route.tcl
+	$(call run_openroad,route)
+
+# ---------------------------------------------------------------- final database and GDS
+finish: $(FINAL).odb
+
+$(FINAL).odb $(FINAL).def $(FINAL).v &: $(BUILD)/10_route.odb $(SCRIPTS)/finish.tcl
+	$(call run_openroad,finish)
+
+gds: $(FINAL).gds
+
+$(FINAL).gds: $(FINAL).def $(SCRIPTS)/gds.py $(ANTENNA_LEFS)
+	@mkdir -p $(BUILD)/logs
+	$(PYTHON_EXE) $(SCRIPTS)/gds.py 2>&1 | tee $(BUILD)/logs/gds.log; test $${PIPESTATUS[0]} -eq 0
+
+# ---------------------------------------------------------------- hand-off views
+views: $(VIEWS_OUT)/$(DESIGN).lef $(VIEWS_OUT)/$(DESIGN)_slow.lib $(VIEWS_OUT)/$(DESIGN)_fast.lib $(FINAL).gds
+
+$(VIEWS_OUT)/$(DESIGN).lef $(VIEWS_OUT)/$(DESIGN).v $(VIEWS_OUT)/$(DESIGN).sdc &: $(FINAL).odb $(SCRIPTS)/views_out.tcl $(SDC_FUNC)
+	@mkdir -p $(BUILD)/logs
+	VIEW_CORNER=abstract $(OPENROAD) $(SCRIPTS)/views_out.tcl 2>&1 | tee $(BUILD)/logs/views_out_abstract.log; test $${PIPESTATUS[0]} -eq 0
+
+$(VIEWS_OUT)/$(DESIGN)_%.lib $(VIEWS_OUT)/$(DESIGN)_%.spef: $(FINAL).odb $(SCRIPTS)/views_out.tcl $(SDC_FUNC)
+	@mkdir -p $(BUILD)/logs
+	VIEW_CORNER=$* $(OPENROAD) $(SCRIPTS)/views_out.tcl 2>&1 | tee $(BUILD)/logs/views_out_$*.log; test $${PIPESTATUS[0]} -eq 0
+
+# ---------------------------------------------------------------- own checks
+# Clock skew and insertion delay at both corners, of any database.
+CLOCK_ODB ?= $(FINAL).odb
+clock-report:
+	@mkdir -p $(BUILD)/reports
+	for corner in slow fast; do \
+	  CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/logs/clock_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/clock_$$corner.log; exit 1; }; \
+	done
+	for corner in slow fast; do sed -n '/^clock tree of/,$$p' $(BUILD)/logs/clock_$$corner.log; done | tee $(BUILD)/reports/clock.rpt
+
+scan-shift-sim: $(FINAL).v $(BUILD)/scan_chains.txt
+	scripts/scan_shift_sim.sh $(FINAL).v $(BUILD)/scan_chains.txt $(BUILD)/scan_shift_sim
+
+four-state-sim:
+	scripts/four_state_sim.sh $(BUILD)/four_state_sim
+
+test-backend-checks:
+	$(CHECKS)/run.sh

@@ -1,0 +1,134 @@
+# ============================================================================
+# cts.tcl : clock tree and post-tree timing repair
+# ============================================================================
+
+source flow/scripts/load.tcl
+
+load_checkpoint 7_stitch
+set block [ord::get_db_block]
+
+# scan_en is a constant in both signed-off modes. Left free in the flow, it
+# would be timed from an ideal launch against the built tree, and hold repair
+# would load its whole fan-out with delay cells.
+set_false_path -from [get_ports scan_en]
+
+# Beside some cells the tie cell breaks npc.2 unless it keeps a site apart.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# ---------------------------------------------------------------- clock gates
+# Each gate moves to the centre of the registers it clocks, so that it roots
+# its unit's branch.
+foreach inst [$block getInsts] {
+  if {![string match *dlclkp* [[$inst getMaster] getName]]} continue
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr count
+  }
+  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  puts [format "gate %s at %.1f %.1f um, %d registers" [$inst getName] \
+          [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}] $count]
+}
+detailed_placement
+
+# ---------------------------------------------------------------- SRAM clock pins
+# Left on the clock net, the macros and the gates get a tree of their own,
+# which clocked the SRAMs 4 ns after the registers. The macro clock pins
+# leave the net while the tree is built and then join its nearest ungated
+# leaf.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq "clk"} {
+      lappend sram_clock_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+
+# ---------------------------------------------------------------- tree
+# No non-default rule on the tree: with one, repair after the tree stopped
+# on ODB-0445 and global routing on GRT-0183.
+clock_tree_synthesis \
+  -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -sink_clustering_enable \
+  -apply_ndr none \
+  -repair_clock_nets
+
+# ---------------------------------------------------------------- SRAM clock leaves
+# A leaf is a net that a clock buffer drives into register clock pins. It is
+# ungated when its buffers lead back to the clk port without a clock gate.
+proc ungated {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match *clkbuf* [[$inst getMaster] getName]]} { return 0 }
+    return [ungated [[$inst findITerm A] getNet]]
+  }
+  return [expr {[$net getName] eq "clk"}]
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  set driver NULL
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+      incr registers
+    }
+  }
+  if {$driver ne "NULL" && $registers > 0 && [ungated $net]} {
+    lassign [$driver getLocation] x y
+    lappend leaves [list $net $x $y]
+  }
+}
+foreach iterm $sram_clock_pins {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best {}
+  foreach leaf $leaves {
+    lassign $leaf net x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
+  }
+  $iterm connect [lindex $best 0]
+  puts [format "%s/%s on %s, %.0f um from its buffer" [[$iterm getInst] getName] \
+          [[$iterm getMTerm] getName] [[lindex $best 0] getName] [expr {[lindex $best 1] / 1000.0}]]
+}
+repair_clock_nets
+detailed_placement
+
+# ---------------------------------------------------------------- propagated clock
+# Port budgets count from the mean arrival of the built tree, so the
+# constraints are read again now.
+set ::clock_tree_built 1
+read_flow_sdc
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+
+# ---------------------------------------------------------------- repair
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  puts "setup and hold at $corner"
+  report_check_types -scenes $corner -max_delay -min_delay -format slack_only
+}
+report_tns -max
+report_tns -min
+
+write_db $build/8_cts.odb

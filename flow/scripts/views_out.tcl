@@ -1,0 +1,68 @@
+# ============================================================================
+# views_out.tcl : hand-off views of the routed block
+# ============================================================================
+
+# One session for each corner, with only that corner's libraries, because a
+# timing model written with several corners loaded takes the slow corner's
+# clock-to-output at the fast one too. VIEW_CORNER is slow, fast or abstract.
+set build  $::env(BUILD)
+set corner $::env(VIEW_CORNER)
+set out    $build/views_out
+set design $::env(DESIGN)
+set_thread_count $::env(THREADS)
+file mkdir $out
+
+read_db $build/final/$design.odb
+
+# ---------------------------------------------------------------- abstract, netlist, SDC
+if {$corner eq "abstract"} {
+  write_abstract_lef -bloat_occupied_layers $out/$design.lef
+  write_verilog $out/$design.v
+  read_liberty $::env(SLOW_LIB)
+  foreach cell $::env(SRAM_CELLS) {
+    read_liberty $build/views/${cell}_slow.lib
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FUNC)
+  write_sdc -no_timestamp $out/$design.sdc
+  exit
+}
+
+# ---------------------------------------------------------------- libraries
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+switch $corner {
+  slow    { set lib $::env(SLOW_LIB); set rc max }
+  fast    { set lib $::env(FAST_LIB); set rc min }
+  default { error "VIEW_CORNER must be slow, fast or abstract, not $corner" }
+}
+read_liberty $lib
+foreach cell $::env(SRAM_CELLS) {
+  read_liberty $build/views/${cell}_$corner.lib
+}
+
+# ---------------------------------------------------------------- constraints
+# The model is written without the input driving cell, whose delay would
+# otherwise be counted into every arc and hide hold at the top level.
+set in [open $::env(SDC_FUNC)]
+set sdc [open $out/${design}_model_$corner.sdc w]
+foreach line [split [read $in] "\n"] {
+  if {![string match set_driving_cell* [string trim $line]]} {
+    puts $sdc $line
+  }
+}
+close $in
+close $sdc
+set ::clock_tree_built 1
+read_sdc $out/${design}_model_$corner.sdc
+
+# ---------------------------------------------------------------- parasitics
+extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.$rc.calibre
+write_spef $out/${design}_$corner.spef
+if {![file exists $out/${design}_$corner.spef]} {
+  error "no parasitics were extracted"
+}
+
+# ---------------------------------------------------------------- timing model
+report_worst_slack -max
+report_worst_slack -min
+write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib

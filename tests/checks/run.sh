@@ -1,0 +1,69 @@
+#!/bin/bash
+# ============================================================================
+# run.sh : bad inputs that the back-end checks must reject
+# ============================================================================
+set -uo pipefail
+
+build=${BUILD:-build/flow}
+out=$build/checks
+mkdir -p "$out"
+failures=0
+
+# Runs a command that must fail with the given line in its output.
+expect_failure() {
+  local name=$1 pattern=$2
+  shift 2
+  if "$@" > "$out/$name.log" 2>&1; then
+    echo "FAIL $name: the bad input was accepted"
+    failures=$((failures + 1))
+  elif grep -q "$pattern" "$out/$name.log"; then
+    echo "PASS $name: rejected ($(grep -m1 "$pattern" "$out/$name.log"))"
+  else
+    echo "FAIL $name: stopped without '$pattern' (see $out/$name.log)"
+    failures=$((failures + 1))
+  fi
+}
+
+# ---------------------------------------------------------------- scan shift
+# A chain file one flop short on chain 0: the pattern leaves one shift late.
+netlist=$build/final/$DESIGN.v
+chains=$build/scan_chains.txt
+awk '$1 == "chain" && $2 == 0 { $5 = $5 - 1 } { print }' "$chains" > "$out/short_chain.txt"
+expect_failure scan_short_chain '^FAIL scan shift' \
+  scripts/scan_shift_sim.sh "$netlist" "$out/short_chain.txt" "$out/scan_short_chain"
+
+# A netlist in which the first flop of chain 3 loses its scan input.
+first=$(awk '$1 == "chain" { chain = $2; next } chain == 3 { print; exit }' "$chains")
+python3 - "$netlist" "$first" "$out/broken_chain.v" <<'PYTHON'
+import re, sys
+netlist, first, broken = sys.argv[1:]
+text = open(netlist).read()
+name = first.replace("\\", "")
+start = text.find(" \\" + name + " ")
+if start < 0:
+    start = text.find(" " + name + " (")
+if start < 0:
+    sys.exit(f"no instance {name} in {netlist}")
+end = text.find(");", start)
+cell = re.sub(r"\.SCD\([^)]*\)", ".SCD(1'b0)", text[start:end], count=1)
+if cell == text[start:end]:
+    sys.exit(f"{name} has no SCD pin")
+open(broken, "w").write(text[:start] + cell + text[end:])
+PYTHON
+expect_failure scan_broken_chain '^FAIL scan shift' \
+  scripts/scan_shift_sim.sh "$out/broken_chain.v" "$chains" "$out/scan_broken_chain"
+
+# ---------------------------------------------------------------- four-state
+# A bench that never resets leaves the control outputs unknown.
+expect_failure four_state_no_reset '^FAIL four-state' \
+  scripts/four_state_sim.sh "$out/four_state_no_reset" tests/checks/four_state_no_reset.sv
+
+# ---------------------------------------------------------------- SRAM antenna view
+# A LEF without input pins gives no gate area, which the copy rule rejects.
+mkdir -p "$out/lef_in/lef"
+grep -v "DIRECTION INPUT" "$SRAM_DIR/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef" > "$out/lef_in/lef/no_inputs.lef"
+expect_failure antenna_view_no_inputs 'Error' \
+  make -f flow/backend.mk SRAM_DIR="$PWD/$out/lef_in" BUILD="$out" "$out/lef/no_inputs_antenna.lef"
+
+echo "$failures check(s) accepted a bad input"
+test "$failures" -eq 0
