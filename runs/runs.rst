@@ -11,4 +11,6 @@ figure that the stage does not give.
 Run   Change                Stage       WNS ns   TNS ns    Hold ns  Overflow  DRC    Area um2   Record
 ====  ====================  ==========  =======  ========  =======  ========  =====  =========  =====================
 001   first synthesis       synthesis   --       --        --       --        --     319,509    001-first-synthesis
+002   three-tier placement  placement   -0.322   -2.58     +0.079   46,191    --     446,090    002-first-placement
+003   scan, clock tree      clock tree  -0.05    --        +0.10    55,416    --     --         003-first-clock-tree
 ====  ====================  ==========  =======  ========  =======  ========  =====  =========  =====================
