@@ -172,8 +172,16 @@ sign-off flow and of ``scripts/check_floorplan``.
      - Scales are limited to 0x8101 to 0xBE60 (s >= 257/255), lags 1 to
        254 are scanned, and a cell is accepted only if k s(h) < 257, so
        each input delay belongs to exactly one block. No lags are kept
-       between blocks.
-     - boundary, edges
+       between blocks. A residue remains open: the rule is applied to the
+       lag grid of each block, and the two blocks' grids are offset by a
+       fraction of a lag. At scales well above 1 an arrival within about
+       half a lag of the boundary can be reported by both blocks (the
+       model shows it at hypothesis 11, s = 1.228, for an arrival at lags
+       209.25 to 209.4 of block 3), and for some scales one can be lost in
+       a band narrower than s - 1 samples. Applying the rule to the
+       interpolated delay would narrow that band to the interpolation
+       error, and is not built.
+     - boundary, edges (neither case lies in the residual band)
    * - B
      - Lags kept from an older block produced a false arrival after a
        restart or an overrun.
