@@ -680,20 +680,23 @@ The planned core of 2,450 by 1,530 um (3.749 mm2, 1.6:1) has bands of
 and a longer rectangle. At 11 um2 a cell the bands are about 105 um high
 and the ratio 1.68:1, and at 9 um2 a cell about 70 um and 1.76:1.
 
-The measured figures are given in the next table.
-
-.. FIGURES: fill from run
+The measured figures of run 002, the first placement, are given in the
+next table.
 
 =================================  =================  ===============================
-Figure                             Planned            Measured
+Figure                             Planned            Measured (run 002)
 =================================  =================  ===============================
-Standard cells                     about 37,000       from the first placement run
-Standard-cell area                 0.483 mm2          from the first placement run
-Core                               2,450 x 1,530 um   from the first placement run
-Utilization                        45%                from the first placement run
-Longest SRAM read-data net         under 150 um       from the first placement run
+Standard cells                     about 37,000       44,902 synthesized, 52,145 placed
+Standard-cell area                 0.483 mm2          0.446 mm2, taps included
+Core                               2,450 x 1,530 um   2,452.72 x 1,490.56 um
+Band height                        140 um             about 115 to 122 um
+Utilization                        45%                43.4%
+SRAM pin register distance         under 100 um       50 to 240 um mean, 680 um worst
 =================================  =================  ===============================
 
+The cells fit in bands lower than planned, but those bands did not route:
+run 002's global-route probe overflowed, and the pin registers lay too far
+from their macros. Both stand open in ``signoff/pending``.
 
 9. Power
 ========
