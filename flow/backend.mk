@@ -88,5 +88,8 @@ scan-shift-sim: $(FINAL).v $(BUILD)/scan_chains.txt
 four-state-sim:
 	scripts/four_state_sim.sh $(BUILD)/four_state_sim
 
+# CHECK_GROUPS narrows the bad-input tests, for example to those that need
+# no routed netlist.
+CHECK_GROUPS ?=
 test-backend-checks:
-	$(CHECKS)/run.sh
+	$(CHECKS)/run.sh $(CHECK_GROUPS)

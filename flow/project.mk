@@ -37,9 +37,10 @@ function:
 early: $(BUILD)/5_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD)/5_global_place.odb --out $(CI_OUT)/early
 
+# The scan shift checks need the routed netlist, so make signoff runs them.
 own-checks:
 	$(MAKE) --no-print-directory four-state-sim
-	$(MAKE) --no-print-directory test-backend-checks
+	$(MAKE) --no-print-directory test-backend-checks CHECK_GROUPS="four_state antenna"
 
 unit:
 	@for bench in $(UNIT_BENCHES); do \
@@ -58,5 +59,6 @@ signoff-run:
 	$(MAKE) --no-print-directory clock-report
 	$(MAKE) --no-print-directory scan-shift-sim
 	$(MAKE) --no-print-directory four-state-sim
+	$(MAKE) --no-print-directory test-backend-checks
 	CHECK_DATABASE=$(FINAL).odb $(OPENROAD) scripts/check_floorplan.tcl
 	tail -1 $(BUILD)/logs/signoff.log | grep -q "SIGNOFF PASS"

@@ -9,6 +9,14 @@ out=$build/checks
 mkdir -p "$out"
 failures=0
 
+# The groups to run, all by default. The scan group needs the routed
+# netlist and its chain file, so CI, which stops at placement, leaves it
+# to make signoff.
+groups=${*:-scan four_state antenna}
+wanted() {
+  [[ " $groups " == *" $1 "* ]]
+}
+
 # Runs a command that must fail with the given line in its output.
 expect_failure() {
   local name=$1 pattern=$2
@@ -26,6 +34,7 @@ expect_failure() {
 
 # ---------------------------------------------------------------- scan shift
 # A chain file one flop short on chain 0: the pattern leaves one shift late.
+if wanted scan; then
 netlist=$build/final/$DESIGN.v
 chains=$build/scan_chains.txt
 awk '$1 == "chain" && $2 == 0 { $5 = $5 - 1 } { print }' "$chains" > "$out/short_chain.txt"
@@ -52,18 +61,23 @@ open(broken, "w").write(text[:start] + cell + text[end:])
 PYTHON
 expect_failure scan_broken_chain '^FAIL scan shift' \
   scripts/scan_shift_sim.sh "$out/broken_chain.v" "$chains" "$out/scan_broken_chain"
+fi
 
 # ---------------------------------------------------------------- four-state
 # A bench that never resets leaves the control outputs unknown.
+if wanted four_state; then
 expect_failure four_state_no_reset '^FAIL four-state' \
   scripts/four_state_sim.sh "$out/four_state_no_reset" tests/checks/four_state_no_reset.sv
+fi
 
 # ---------------------------------------------------------------- SRAM antenna view
 # A LEF without input pins gives no gate area, which the copy rule rejects.
+if wanted antenna; then
 mkdir -p "$out/lef_in/lef"
 grep -v "DIRECTION INPUT" "$SRAM_DIR/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef" > "$out/lef_in/lef/no_inputs.lef"
 expect_failure antenna_view_no_inputs 'Error' \
   make -f flow/backend.mk SRAM_DIR="$PWD/$out/lef_in" BUILD="$out" "$out/lef/no_inputs_antenna.lef"
+fi
 
 echo "$failures check(s) accepted a bad input"
 test "$failures" -eq 0
