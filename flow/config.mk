@@ -52,7 +52,9 @@ export CORE_MARGIN      = 20
 export SITE             = unithd
 export MACRO_TABLE      = flow/macros.tbl
 export MACRO_HALO       = 10
-export BAND_MIN         = 120
+# Bands of 200 um between the tiers: global routing on met1 to met4 needs
+# them (runs 002, 004 and 005), at the cost of the utilization target.
+export BAND_MIN         = 200
 export GCELL_PITCH      = 6.9
 export GCELL_PHASE      = 1.0
 export MOUTH_DENSITY    = 50

@@ -13,4 +13,7 @@ Run   Change                Stage       WNS ns   TNS ns    Hold ns  Overflow  DR
 001   first synthesis       synthesis   --       --        --       --        --     319,509    001-first-synthesis
 002   three-tier placement  placement   -0.322   -2.58     +0.079   46,191    --     446,090    002-first-placement
 003   scan, clock tree      clock tree  -0.05    --        +0.10    55,416    --     --         003-first-clock-tree
+004   bands 170 um          placement   +0.565   0.00      +0.110   13,287    --     449,271    004-taller-bands
+005   A: bands 200 um       placement   +0.08    0.00      --       4,172     --     --         005-bands-and-channels
+005   B: wide channels      placement   +0.14    0.00      --       6,982     --     --         005-bands-and-channels
 ====  ====================  ==========  =======  ========  =======  ========  =====  =========  =====================

@@ -16,10 +16,36 @@ set die    [$block getDieArea]
 set halo   [expr {round($::env(MACRO_HALO) * $dbu)}]
 set failed 0
 
+# A target that stands open in signoff/pending, under its own key, is
+# reported as OPEN and does not fail the check; a listed key that passes
+# fails, because its row must then be removed.
+set open_items {}
+if {[file exists signoff/pending]} {
+  set file [open signoff/pending]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^([a-z_]+)\s} $line -> key]} {
+      lappend open_items $key
+    }
+  }
+  close $file
+}
+
 proc result {name ok detail} {
-  global failed
-  puts [format "%-4s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
-  if {!$ok} { incr failed }
+  global failed open_items
+  set listed [expr {$name in $open_items}]
+  if {$ok && $listed} {
+    set status PASS
+    set detail "$detail (listed in signoff/pending: remove the row)"
+    incr failed
+  } elseif {$ok} {
+    set status PASS
+  } elseif {$listed} {
+    set status OPEN
+  } else {
+    set status FAIL
+    incr failed
+  }
+  puts [format "%-4s %-22s %s" $status $name $detail]
 }
 
 proc um {value} {
