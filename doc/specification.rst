@@ -600,8 +600,8 @@ Tier    Contents
 North   pin channel (about 130 um), ring0 (address pins west), ring1
         (mirrored, back to back with ring0), resampler pocket (about
         430 um), coef0 (address pins west) at the north-east corner
-Middle  replica, work0, FFT pocket (about 170 um), work1, coef1 under
-        coef0
+Middle  replica, a 150 um channel, work0, FFT pocket (250 um), work1,
+        a 150 um channel, coef1 under coef0
 South   plane0 and plane1 with their address edges facing, south pin
         channel (about 100 um), plane2, south-east pocket
 ======  ==============================================================
@@ -632,11 +632,16 @@ Macros                        Orientation   Used pins
 ring0, coef0                  R0            port 0 south, to the north band
 ring1                         MY            port 0 south, address east
 coef1                         MX            port 0 north, to the north band
-work0, work1                  R0 or MY      port 1 north, port 0 south
-replica                       MX or R180    port 0 north, to the FFT's reads
-plane0                        R180          port 0 north, address east
-plane1, plane2                MX            port 0 north, to the south band
+work0, work1                  MX            port 0 north, port 1 south
+replica                       MY            port 0 south, address east
+plane0, plane2                R180          port 0 north, address east
+plane1                        MX            port 0 north, to the south band
 ============================  ============  =====================================
+
+The working banks are mirrored about the x axis, so that the resampler
+writes them from the north band and the magnitude unit reads them from
+the south band, with the FFT engine in the pocket between them reaching
+both faces.
 
 8.4 Halos and channels
 ----------------------
@@ -694,9 +699,16 @@ Utilization                        45%                43.4%
 SRAM pin register distance         under 100 um       50 to 240 um mean, 680 um worst
 =================================  =================  ===============================
 
-The cells fit in bands lower than planned, but those bands did not route:
-run 002's global-route probe overflowed, and the pin registers lay too far
-from their macros. Both stand open in ``signoff/pending``.
+The cells fit in bands lower than planned, but those bands did not route.
+Run 002's global-route probe overflowed by 46,191, and the pin registers
+lay too far from their macros. Global routing on met1 to met4 beside three
+tiers of macros, which cover two thirds of the planned core, needs more
+band height and channel width than 45% utilization leaves. Runs 004 to 006
+raised the least band height to 200 um and widened the middle tier's
+channels to 150, 250 and 150 um, which gives a core of 2,672.6 by
+1,651.0 um (1.62:1), a five-round probe overflow of 3,221, and 25%
+utilization. The utilization target, routability and the pin register
+distance stand open in ``signoff/pending``.
 
 9. Power
 ========
