@@ -8,7 +8,7 @@ CI_OUT         := build/ci
 UNIT_BENCHES   := tests/unit/fft/fft_unit.py tests/unit/magnitude/magnitude_unit.py \
                   tests/unit/resampler/run_resampler.py tests/unit/peak/run_peak.py
 
-.PHONY: test model-test case-check function early own-checks unit signoff signoff-run
+.PHONY: test model-test case-check function early own-checks unit signoff signoff-run unit-map
 
 # ---------------------------------------------------------------- CI test
 # Every step runs, and the last line counts the steps that passed and failed.
@@ -62,3 +62,10 @@ signoff-run:
 	$(MAKE) --no-print-directory test-backend-checks
 	CHECK_DATABASE=$(FINAL).odb $(OPENROAD) scripts/check_floorplan.tcl
 	tail -1 $(BUILD)/logs/signoff.log | grep -q "SIGNOFF PASS"
+
+# ---------------------------------------------------------------- pictures
+# Placement picture with flops coloured by unit, of any database.
+MAP_ODB ?= $(BUILD)/6_place.odb
+unit-map:
+	@mkdir -p $(BUILD)/reports
+	openroad -python -exit $(SCRIPTS)/unit_map.py $(MAP_ODB) $(BUILD)/reports/unit_map.png
