@@ -76,7 +76,9 @@ export STRAP5_WIDTH     = 1.6
 export STRAP5_PITCH     = 27.2
 
 # ---------------------------------------------------------------- placement
-export PLACE_DENSITY    = 0.60
+# At 0.60 the placer packed the logic into the centre and left the east half
+# empty; 0.35 spreads it over the bands (run 007).
+export PLACE_DENSITY    = 0.35
 export MAX_ROUTING_LAYER = met4
 export MIN_ROUTING_LAYER = met1
 export ROUTE_ADJUSTMENT = met1 0.45 met2 0.35 met3 0.10 met4 0.10
