@@ -703,10 +703,11 @@ The cells fit in bands lower than planned, but those bands did not route.
 Run 002's global-route probe overflowed by 46,191, and the pin registers
 lay too far from their macros. Global routing on met1 to met4 beside three
 tiers of macros, which cover two thirds of the planned core, needs more
-band height and channel width than 45% utilization leaves. Runs 004 to 006
+band height and channel width than 45% utilization leaves. Runs 004 to 007
 raised the least band height to 200 um and widened the middle tier's
 channels to 150, 250 and 150 um, which gives a core of 2,672.6 by
-1,651.0 um (1.62:1), a five-round probe overflow of 3,221, and 25%
+1,651.0 um (1.62:1), and run 007 lowered the placement density to 0.35.
+The full global route then leaves 382 of overflow, at 26.2%
 utilization. The utilization target, routability and the pin register
 distance stand open in ``signoff/pending``.
 

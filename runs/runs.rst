@@ -17,4 +17,5 @@ Run   Change                Stage       WNS ns   TNS ns    Hold ns  Overflow  DR
 005   A: bands 200 um       placement   +0.08    0.00      --       4,172     --     --         005-bands-and-channels
 005   B: wide channels      placement   +0.14    0.00      --       6,982     --     --         005-bands-and-channels
 006   bands 200, channels   global rte  +0.26    --        +0.10    2,934     --     --         006-revised-floorplan
+007   density 0.35          global rte  +0.04    --        +0.10    382       --     --         007-spread-placement
 ====  ====================  ==========  =======  ========  =======  ========  =====  =========  =====================
