@@ -7,10 +7,11 @@ Kohat-ACQ integration notes
 
 ``kohat_acq`` is a hard block in sky130hd that finds the arrival time and
 Doppler scale of a preamble in a 200 kS/s sample stream. It holds ten
-OpenRAM SRAM macros and about 37,000 standard cells on a core of about
-2,450 by 1,530 um, placed 20 um inside the die, so the die is about 2,490
-by 1,570 um. The exact outline and pin positions are those of the LEF
-view. The block runs from one clock port and faces one neighbor, the
+OpenRAM SRAM macros and about 45,000 standard cells on a core of
+2,672.6 by 1,651.0 um, placed 20 um inside the die, so the die is
+2,713.1 by 1,694.6 um. This outline is the one that global routing needs
+on met1 to met4 and is not final until the block routes. The exact
+outline and pin positions are those of the LEF view. The block runs from one clock port and faces one neighbor, the
 front-end and packet fabric, on its north edge. Its function is given in
 the Kohat-ACQ acquisition engine specification, and its ports, packets
 and registers in the Kohat-ACQ interface and register map.

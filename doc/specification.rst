@@ -33,8 +33,8 @@ Block                           256 samples, 102,400 cycles
 Scale hypotheses                12
 Lags scanned per hypothesis     1 to 254
 SRAM macros                     10 (6 of 512x32, 4 of 256x32)
-Standard cells                  about 37,000 (estimate)
-Core                            about 2,450 x 1,530 um
+Standard cells                  about 45,000 (44,902 synthesized)
+Core                            2,672.6 x 1,651.0 um
 Scan chains                     8
 ==============================  ===================================
 
@@ -556,8 +556,9 @@ is counted and flagged in the next result packet.
 8. Floorplan
 ============
 
-The macros take 2.47 mm2, two thirds of the core, and stand in three
-tiers of flat macros with a logic band of about 140 um between the tiers.
+The macros take 2.47 mm2 and stand in three tiers of flat macros with a
+logic band of at least 200 um between the tiers, which global routing
+needs (section 8.5).
 The data enter and leave at the west end of the north edge, and the logic
 follows the data from there.
 
