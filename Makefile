@@ -13,6 +13,27 @@ SCRIPTS        := flow/scripts
 COMMON         := $(SCRIPTS)/load.tcl
 SRAM_VIEWS     := $(foreach cell,$(SRAM_CELLS),$(BUILD)/views/$(cell)_slow.lib $(BUILD)/views/$(cell)_fast.lib $(BUILD)/views/$(cell).v)
 
+# A stage depends on the stamp of its sources, which is rewritten only when
+# their content changes. A checkout laid anew dates every file anew, and a
+# kept build folder then reruns only the stages whose sources differ.
+STAMPS := $(BUILD)/stamps
+stamp   = $(STAMPS)/$(1).md5
+
+$(STAMPS)/%.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(SOURCES_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+SOURCES_views         := $(SCRIPTS)/views.tcl
+SOURCES_synth         := design.json $(RTL_FILES) $(SCRIPTS)/synth.tcl flow/config.mk
+SOURCES_scan          := $(SCRIPTS)/scan.tcl $(COMMON) flow/config.mk
+SOURCES_floorplan     := $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/tables.tcl $(MACRO_TABLE) $(PIN_ORDER) $(COMMON) flow/config.mk
+SOURCES_pdn           := $(SCRIPTS)/pdn.tcl $(COMMON) flow/config.mk
+SOURCES_global_place  := $(SCRIPTS)/global_place.tcl $(SDC_FUNC) $(SDC_SHIFT) $(COMMON) flow/config.mk
+SOURCES_detail_place  := $(SCRIPTS)/detail_place.tcl $(COMMON) flow/config.mk
+
 # Each stage logs under logs/ and fails the build on a tool error.
 define run_openroad
 	@mkdir -p $(BUILD)/logs
@@ -27,43 +48,43 @@ SHELL := /bin/bash
 all: place
 
 # ---------------------------------------------------------------- views
-$(SRAM_VIEWS) &: $(SCRIPTS)/views.tcl
+$(SRAM_VIEWS) &: $(call stamp,views)
 	tclsh $(SCRIPTS)/views.tcl $(BUILD)/views
 
 # ---------------------------------------------------------------- synthesis
 synth: $(BUILD)/1_synth.v
 
-$(BUILD)/1_synth.v: design.json $(RTL_FILES) $(SCRIPTS)/synth.tcl flow/config.mk $(SRAM_VIEWS)
+$(BUILD)/1_synth.v: $(call stamp,synth) $(SRAM_VIEWS)
 	@mkdir -p $(BUILD)/logs
 	yosys -c $(SCRIPTS)/synth.tcl 2>&1 | tee $(BUILD)/logs/synth.log | grep -E "^(ERROR|Warning: .*(latch|driver))|Chip area|Number of cells" ; test $${PIPESTATUS[0]} -eq 0
 
 # ---------------------------------------------------------------- scan
 scan: $(BUILD)/2_scan.odb
 
-$(BUILD)/2_scan.odb: $(BUILD)/1_synth.v $(SCRIPTS)/scan.tcl $(COMMON)
+$(BUILD)/2_scan.odb: $(BUILD)/1_synth.v $(call stamp,scan)
 	$(call run_openroad,scan)
 
 # ---------------------------------------------------------------- floorplan
 floorplan: $(BUILD)/3_floorplan.odb
 
-$(BUILD)/3_floorplan.odb: $(BUILD)/2_scan.odb $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/tables.tcl $(MACRO_TABLE) $(PIN_ORDER) $(COMMON)
+$(BUILD)/3_floorplan.odb: $(BUILD)/2_scan.odb $(call stamp,floorplan)
 	$(call run_openroad,floorplan)
 
 # ---------------------------------------------------------------- power grid
 pdn: $(BUILD)/4_pdn.odb
 
-$(BUILD)/4_pdn.odb: $(BUILD)/3_floorplan.odb $(SCRIPTS)/pdn.tcl $(COMMON)
+$(BUILD)/4_pdn.odb: $(BUILD)/3_floorplan.odb $(call stamp,pdn)
 	$(call run_openroad,pdn)
 
 # ---------------------------------------------------------------- placement
 global-place: $(BUILD)/5_global_place.odb
 
-$(BUILD)/5_global_place.odb: $(BUILD)/4_pdn.odb $(SCRIPTS)/global_place.tcl $(SDC_FUNC) $(COMMON)
+$(BUILD)/5_global_place.odb: $(BUILD)/4_pdn.odb $(call stamp,global_place)
 	$(call run_openroad,global_place)
 
 place: $(BUILD)/6_place.odb
 
-$(BUILD)/6_place.odb: $(BUILD)/5_global_place.odb $(SCRIPTS)/detail_place.tcl $(COMMON)
+$(BUILD)/6_place.odb: $(BUILD)/5_global_place.odb $(call stamp,detail_place)
 	$(call run_openroad,detail_place)
 
 # ---------------------------------------------------------------- reports

@@ -13,6 +13,14 @@ VIEWS_OUT    := $(BUILD)/views_out
 ANTENNA_LEFS := $(foreach cell,$(SRAM_CELLS),$(BUILD)/lef/$(cell)_antenna.lef)
 CHECKS       := tests/checks
 
+SOURCES_scan_stitch := $(SCRIPTS)/scan_stitch.tcl $(COMMON) flow/config.mk
+SOURCES_cts         := $(SCRIPTS)/cts.tcl $(SDC_FUNC) $(COMMON) flow/config.mk flow/backend.mk
+SOURCES_groute      := $(SCRIPTS)/groute.tcl $(COMMON) flow/config.mk flow/backend.mk
+SOURCES_route       := $(SCRIPTS)/route.tcl $(COMMON) flow/config.mk
+SOURCES_finish      := $(SCRIPTS)/finish.tcl $(COMMON)
+SOURCES_gds         := $(SCRIPTS)/gds.py
+SOURCES_views_out   := $(SCRIPTS)/views_out.tcl $(SDC_FUNC) $(COMMON)
+
 .PHONY: stitch cts global-route route finish gds views clock-report \
         scan-shift-sim four-state-sim test-backend-checks
 
@@ -28,46 +36,46 @@ $(BUILD)/lef/%_antenna.lef: $(SRAM_DIR)/lef/%.lef
 # ---------------------------------------------------------------- scan chains
 stitch: $(BUILD)/7_stitch.odb
 
-$(BUILD)/7_stitch.odb $(BUILD)/scan_chains.txt &: $(BUILD)/6_place.odb $(SCRIPTS)/scan_stitch.tcl
+$(BUILD)/7_stitch.odb $(BUILD)/scan_chains.txt &: $(BUILD)/6_place.odb $(call stamp,scan_stitch)
 	$(call run_openroad,scan_stitch)
 
 # ---------------------------------------------------------------- clock tree
 cts: $(BUILD)/8_cts.odb
 
-$(BUILD)/8_cts.odb: $(BUILD)/7_stitch.odb $(SCRIPTS)/cts.tcl $(SDC_FUNC)
+$(BUILD)/8_cts.odb: $(BUILD)/7_stitch.odb $(call stamp,cts)
 	$(call run_openroad,cts)
 
 # ---------------------------------------------------------------- routing
 global-route: $(BUILD)/9_groute.odb
 
-$(BUILD)/9_groute.odb: $(BUILD)/8_cts.odb $(SCRIPTS)/groute.tcl $(ANTENNA_LEFS)
+$(BUILD)/9_groute.odb: $(BUILD)/8_cts.odb $(call stamp,groute) $(ANTENNA_LEFS)
 	$(call run_openroad,groute)
 
 route: $(BUILD)/10_route.odb
 
-$(BUILD)/10_route.odb: $(BUILD)/9_groute.odb $(SCRIPTS)/route.tcl
+$(BUILD)/10_route.odb: $(BUILD)/9_groute.odb $(call stamp,route)
 	$(call run_openroad,route)
 
 # ---------------------------------------------------------------- final database and GDS
 finish: $(FINAL).odb
 
-$(FINAL).odb $(FINAL).def $(FINAL).v &: $(BUILD)/10_route.odb $(SCRIPTS)/finish.tcl
+$(FINAL).odb $(FINAL).def $(FINAL).v &: $(BUILD)/10_route.odb $(call stamp,finish)
 	$(call run_openroad,finish)
 
 gds: $(FINAL).gds
 
-$(FINAL).gds: $(FINAL).def $(SCRIPTS)/gds.py $(ANTENNA_LEFS)
+$(FINAL).gds: $(FINAL).def $(call stamp,gds) $(ANTENNA_LEFS)
 	@mkdir -p $(BUILD)/logs
 	$(PYTHON_EXE) $(SCRIPTS)/gds.py 2>&1 | tee $(BUILD)/logs/gds.log; test $${PIPESTATUS[0]} -eq 0
 
 # ---------------------------------------------------------------- hand-off views
 views: $(VIEWS_OUT)/$(DESIGN).lef $(VIEWS_OUT)/$(DESIGN)_slow.lib $(VIEWS_OUT)/$(DESIGN)_fast.lib $(FINAL).gds
 
-$(VIEWS_OUT)/$(DESIGN).lef $(VIEWS_OUT)/$(DESIGN).v $(VIEWS_OUT)/$(DESIGN).sdc &: $(FINAL).odb $(SCRIPTS)/views_out.tcl $(SDC_FUNC)
+$(VIEWS_OUT)/$(DESIGN).lef $(VIEWS_OUT)/$(DESIGN).v $(VIEWS_OUT)/$(DESIGN).sdc &: $(FINAL).odb $(call stamp,views_out)
 	@mkdir -p $(BUILD)/logs
 	VIEW_CORNER=abstract $(OPENROAD) $(SCRIPTS)/views_out.tcl 2>&1 | tee $(BUILD)/logs/views_out_abstract.log; test $${PIPESTATUS[0]} -eq 0
 
-$(VIEWS_OUT)/$(DESIGN)_%.lib $(VIEWS_OUT)/$(DESIGN)_%.spef: $(FINAL).odb $(SCRIPTS)/views_out.tcl $(SDC_FUNC)
+$(VIEWS_OUT)/$(DESIGN)_%.lib $(VIEWS_OUT)/$(DESIGN)_%.spef: $(FINAL).odb $(call stamp,views_out)
 	@mkdir -p $(BUILD)/logs
 	VIEW_CORNER=$* $(OPENROAD) $(SCRIPTS)/views_out.tcl 2>&1 | tee $(BUILD)/logs/views_out_$*.log; test $${PIPESTATUS[0]} -eq 0
 
