@@ -95,7 +95,10 @@ empty         Noise only, no arrival, then the cases ``ranking`` and
               ``ridge_lower``. Results compared with the cases.
 edges         Arrivals at hypotheses 0 and 11 and lags 1 and 254, and the     R8, A
               span limit, then the case ``ridge_upper``. Results compared
-              with the cases.
+              with the cases. Then ``span_first``, ``span_second`` and
+              ``span_third``, where every hypothesis reports one arrival
+              at a lag k less than 32 k below the span bound of section
+              3.9, with scale bit 5 at 0, so setting that bit drops it.
 boundary      Real-time stream with an arrival beyond block 3's span that     R8, A
               block 4 reports. Results compared with the case.
 saturated     Flat-topped saturated peak, then the case ``ridge_mixed``.      R5

@@ -1524,7 +1524,7 @@ module kohat_acq_tb;
       "malformed":    test_malformed();
       "race":         test_race();
       "empty":        run_data_cases({"empty", "ranking", "ridge_lower"});
-      "edges":        run_data_cases({"edges", "ridge_upper"});
+      "edges":        run_data_cases({"edges", "ridge_upper", "span_first", "span_second", "span_third"});
       "boundary":     run_data_case("boundary", 1'b0);
       "saturated":    run_data_cases({"saturated", "ridge_mixed"});
       "overrun":      run_data_case("overrun", 1'b1);

@@ -111,7 +111,7 @@ COEF = make_coefficients()
 class Arrival:
     """A planted preamble copy at hypothesis h, placed by its lag in a block."""
 
-    def __init__(self, block, h, lag, amplitude, phase, saturated=False):
+    def __init__(self, block, h, lag, amplitude, phase, saturated=False, scales=SCALES):
         self.block = block
         self.h = h
         self.lag = lag
@@ -119,12 +119,13 @@ class Arrival:
         self.phase = phase
         self.saturated = saturated
         self.reported = True
-        self.scale = SCALES[h] / 32768
+        self.scales = scales
+        self.scale = scales[h] / 32768
         self.start = 256 * (block - 2) + FILTER_DELAY + lag * self.scale
 
     def expected_lag(self, block, h):
         """Lag of the arrival in block `block` at hypothesis h."""
-        return (self.start - FILTER_DELAY - 256 * (block - 2)) / (SCALES[h] / 32768)
+        return (self.start - FILTER_DELAY - 256 * (block - 2)) / (self.scales[h] / 32768)
 
     def __repr__(self):
         return "h=%d lag=%.2f in block %d (sample %.2f)" % (self.h, self.lag, self.block, self.start)
@@ -147,12 +148,12 @@ def make_samples(count, arrivals, noise, seed):
 
 # ---------------------------------------------------------------- model runs
 
-def true_powers(samples, block):
+def true_powers(samples, block, scales):
     """Unscaled lag powers P * 2^(2E) of every hypothesis of one block."""
     ring = km.ring_after(samples, 256 * (block + 1))
     powers = []
     for h in range(km.HYPOTHESES):
-        lags, exponent = km.hypothesis(ring, COEF, REPLICA, SCALES[h], (block - 2) % 4)
+        lags, exponent = km.hypothesis(ring, COEF, REPLICA, scales[h], (block - 2) % 4)
         powers.append([(i * i + q * q) << (2 * exponent) for i, q in lags])
     return powers
 
@@ -162,9 +163,9 @@ def plane_shift_for(peak, headroom):
     return max(0, peak.bit_length() - 16 + headroom)
 
 
-def run_block(samples, block, threshold, plane_shift):
+def run_block(samples, block, threshold, plane_shift, scales):
     ring = km.ring_after(samples, 256 * (block + 1))
-    return km.block_detail(ring, COEF, REPLICA, SCALES, threshold, plane_shift, block)
+    return km.block_detail(ring, COEF, REPLICA, scales, threshold, plane_shift, block)
 
 
 def describe(arrival):
@@ -208,7 +209,7 @@ def check_block(name, detail, block, threshold, expected, planted_all, log):
     for a in reported:
         if a[2] * 786432 < 1.25 * limit:
             raise GenerationError("%s block %d: %s is within 25 %% of the threshold" % (name, block, describe(a)))
-    others = km.candidates(detail["plane"], SCALES, 0, detail["plane_sum"], span=False)
+    others = km.candidates(detail["plane"], [0] * km.HYPOTHESES, 0, detail["plane_sum"], span=False)
     kept = {(a[0], a[1]) for a in reported}
     strongest_other = max([v for h, k, v in others if (h, k) not in kept and
                            not any(matches((h, k, v, False, 0, 0), p, block, True) for p in planted_all)],
@@ -263,8 +264,9 @@ def rank(cells, stuck_entry=None, stuck_bit=None):
 # ---------------------------------------------------------------- cases
 
 class Case:
-    def __init__(self, name, blocks, interval, seed, noise, arrivals, threshold):
+    def __init__(self, name, blocks, interval, seed, noise, arrivals, threshold, scales=SCALES):
         self.name = name
+        self.scales = scales
         self.blocks = blocks
         self.interval = interval
         self.seed = seed
@@ -279,11 +281,11 @@ class Case:
     def build(self, headroom=1, plane_shift=None):
         self.samples = make_samples(256 * self.blocks, self.arrivals, self.noise, self.seed)
         if plane_shift is None:
-            peak = max(max(max(row) for row in true_powers(self.samples, b)) for b in self.processed)
+            peak = max(max(max(row) for row in true_powers(self.samples, b, self.scales)) for b in self.processed)
             plane_shift = plane_shift_for(peak, headroom)
         self.plane_shift = plane_shift
         for b in self.processed:
-            self.details[b] = run_block(self.samples, b, self.threshold, plane_shift)
+            self.details[b] = run_block(self.samples, b, self.threshold, plane_shift, self.scales)
         self.log.append("%s: THRESHOLD 0x%04x, PLANE_SHIFT %d, planted %s" % (
             self.name, self.threshold, plane_shift, self.arrivals))
 
@@ -298,7 +300,7 @@ class Case:
         words = km.reg_write(km.REG_THRESHOLD, self.threshold)
         words += km.reg_write(km.REG_PLANE_SHIFT, self.plane_shift)
         for h in range(km.HYPOTHESES):
-            words += km.reg_write(km.REG_SCALE0 + h, SCALES[h])
+            words += km.reg_write(km.REG_SCALE0 + h, self.scales[h])
         bank0, bank1 = km.coef_words(COEF)
         words += km.mem_write(km.MEM_COEF0, 0, bank0)
         words += km.mem_write(km.MEM_COEF1, 0, bank1)
@@ -386,6 +388,58 @@ def boundary():
         raise GenerationError("boundary: block 3 reports the cell beyond its span")
     case.log.append("  block 3 local maximum h=%d lag=%d power=%d is beyond the span "
                     "(%d x 0x%04x >= 257 x 32768) and not reported" % (h, k, v, k, SCALES[h]))
+    return case
+
+
+SPAN_BOUND = 257 * 32768
+SCALE_MIN = 0x8101
+SCALE_MAX = 0xBE60
+SPAN_BIT = 5
+
+
+def span_scales(covered):
+    """Evenly spread scales, with each covered hypothesis set next to the span.
+
+    A covered hypothesis gets the scale s nearest its spread value for which
+    some lag k has k s below 257 x 32768 by less than 2^5 k, with bit 5 of s
+    at 0. Setting that bit moves k s past the bound and drops lag k.
+    """
+    scales = [SCALE_MIN + round(h * (SCALE_MAX - SCALE_MIN) / 11) for h in range(km.HYPOTHESES)]
+    lags = {}
+    for h in covered:
+        choices = []
+        for k in range(150, km.LAGS - 1):
+            for s in range((SPAN_BOUND - (k << SPAN_BIT)) // k + 1, -(-SPAN_BOUND // k)):
+                if not s >> SPAN_BIT & 1 and SCALE_MIN <= s <= SCALE_MAX:
+                    choices.append((abs(s - scales[h]), s, k))
+        _, scales[h], lags[h] = min(choices)
+    return scales, lags
+
+
+def span_bits(name, seed, covered, threshold):
+    """Arrivals at the last accepted lag, where bit 5 of the scale decides."""
+    scales, lags = span_scales(covered)
+    case = Case(name, 3, 1, seed, 60.0, [
+        Arrival(2, h, lags[h] + 0.1, 240.0, 1.3 * n, scales=scales) for n, h in enumerate(covered)
+    ], threshold, scales)
+    case.build()
+    case.check()
+    detail = case.details[2]
+    plane = detail["plane"]
+    for h in covered:
+        k = lags[h]
+        if not any(a[0] == h and a[1] == k for a in detail["arrivals"]):
+            raise GenerationError("%s: h=%d lag=%d is not reported" % (name, h, k))
+        flipped = list(scales)
+        flipped[h] ^= 1 << SPAN_BIT
+        arrivals = km.peak_search(plane, flipped, threshold, detail["plane_sum"])
+        words = []
+        for a in arrivals:
+            words.extend(km.arrival_words(a))
+        if words == detail["words"][3:3 + len(words)] and len(arrivals) == len(detail["arrivals"]):
+            raise GenerationError("%s: bit %d of SCALE%d changes no result word" % (name, SPAN_BIT, h))
+        case.log.append("  h=%d lag=%d scale 0x%04x: %d short of the bound, dropped with bit %d set"
+                        % (h, k, scales[h], SPAN_BOUND - k * scales[h], SPAN_BIT))
     return case
 
 
@@ -529,7 +583,10 @@ def generate(folder):
     cases = [reference, empty(reference), edges(), boundary(), saturated(), many(), ranking(),
              ridge("ridge_upper", 22, [(2, 41, "upper left"), (6, 110, "upper left"), (9, 171, "upper right")], 0x1100),
              ridge("ridge_mixed", 23, [(3, 40, "upper right"), (6, 121, "lower left"), (9, 180, "lower left")], 0x1200),
-             ridge("ridge_lower", 24, [(2, 61, "lower right"), (6, 140, "lower right")], 0x1800)]
+             ridge("ridge_lower", 24, [(2, 61, "lower right"), (6, 140, "lower right")], 0x1800),
+             span_bits("span_first", 31, (0, 3, 6, 9), 0x1800),
+             span_bits("span_second", 32, (1, 4, 7, 10), 0x1800),
+             span_bits("span_third", 33, (2, 5, 8, 11), 0x1800)]
     for case in cases:
         case.write(folder)
     return cases
