@@ -40,7 +40,7 @@ mutant figures from the RTL of the same commit.
 | Signal layers | met1 to met4, met5 for the grid | met1 to met4 set for routing; global route overflow 382 after 50 rounds | run 007 |
 | Static IR drop | within 3% per rail, SRAMs at 8 mW | not run | none |
 | Coverage | 90% of lines and branches | 98.8% and 98.0% | signoff coverage |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | signoff mutants |
+| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30 (2 equivalent), 18 of 20 | signoff mutants |
 
 ## Status
 
@@ -70,11 +70,9 @@ Known weaknesses, besides the open items:
 - At scales well above 1 an arrival within about half a lag of a block
   boundary can be reported by two consecutive blocks
   (`doc/design_review.rst`, case A).
-- Three mutants survive: bit 5 of the scale that the peak engine
-  receives (a case with an arrival within 32 k of the span bound at that
-  hypothesis would catch it, and is not written yet), the decoder's input
-  skid buffer count without reset, which the four-cycle minimum reset
-  drains, and a clock-gate enable term that only wastes power.
+- Two mutants survive in control logic: the decoder's input skid buffer
+  count without reset, which the four-cycle minimum reset drains, and a
+  clock-gate enable term that only wastes power.
 - The SRAMs have a typical-only Liberty view, used at every corner with a
   10% derate, so every SRAM timing figure is an estimate.
 - CI runs the flow through global placement only; the scan shift
@@ -110,5 +108,6 @@ numpy and pytest, and the sky130A kit with `sky130_fd_sc_hd` and the
 | `make test` | the CI test: model tests, case check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the project's own checks |
 | `make place` | RTL to the placed database |
 | `make final` | RTL to the routed database and GDS |
-| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC (scripted; not yet produced, since the design does not route) |
+| `make groute picture unit-map` | congestion probe and pictures of the placed database |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run` and the project's own checks |
