@@ -107,7 +107,7 @@ numpy and pytest, and the sky130A kit with `sky130_fd_sc_hd` and the
 |---|---|
 | `make test` | the CI test: model tests, case check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the project's own checks |
 | `make place` | RTL to the placed database |
-| `make final` | RTL to the routed database and GDS |
+| `make gds` | RTL through scan stitching, clock tree, routing and finishing to the GDS |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC (scripted; not yet produced, since the design does not route) |
 | `make groute picture unit-map` | congestion probe and pictures of the placed database |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run` and the project's own checks |
