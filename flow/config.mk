@@ -5,7 +5,8 @@
 # ---------------------------------------------------------------- design
 export DESIGN          = kohat_acq
 export RTL_FILES       = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-export THREADS        ?= 4
+# Placement and routing repeat exactly only at one thread count.
+export THREADS         = 8
 
 # ---------------------------------------------------------------- kit
 export PLATFORM_DIR    = $(FLOW_HOME)/platforms/sky130hd
@@ -81,7 +82,9 @@ export STRAP5_PITCH     = 27.2
 export PLACE_DENSITY    = 0.35
 export MAX_ROUTING_LAYER = met4
 export MIN_ROUTING_LAYER = met1
-export ROUTE_ADJUSTMENT = met1 0.45 met2 0.35 met3 0.10 met4 0.10
+# met1 and met2 keep about a quarter of their tracks for pin access; at
+# 0.45 and 0.35 global routing left 382 of overflow (run 007).
+export ROUTE_ADJUSTMENT = met1 0.30 met2 0.25 met3 0.05 met4 0.05
 export SLEW_MARGIN      = 20
 export CAP_MARGIN       = 20
 export REPAIR_TIMING   ?= 1

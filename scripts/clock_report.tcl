@@ -101,3 +101,32 @@ foreach {group values} [concat $kinds [lsort -stride 2 $branches]] {
   lassign [summary $values] count low mean high skew
   puts [format "%-28s %7d %9.3f %9.3f %9.3f %9.3f" $group $count $low $mean $high $skew]
 }
+
+# ---------------------------------------------------------------- root position
+# The tree's roots, the buffers that the clk port drives, must stand in the
+# middle ninth of the die, a third of its width and of its height.
+set die     [$block getDieArea]
+set dbu     [$block getDefUnits]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0}]
+set bound_x [expr {[$die dx] / 6.0 / $dbu}]
+set bound_y [expr {[$die dy] / 6.0 / $dbu}]
+set roots [[[$block findBTerm clk] getNet] getITerms]
+if {[llength $roots] == 0} {
+  error "FAIL clock root: the clk port drives nothing"
+}
+set misplaced 0
+foreach iterm $roots {
+  set root [$iterm getInst]
+  lassign [$root getLocation] root_x root_y
+  set offset_x [expr {abs($root_x - $centre_x) / $dbu}]
+  set offset_y [expr {abs($root_y - $centre_y) / $dbu}]
+  puts [format "root %-24s %7.1f um across and %7.1f um up or down from the die centre (bound %.1f, %.1f)" \
+          [$root getName] $offset_x $offset_y $bound_x $bound_y]
+  if {![string match *clkbuf* [[$root getMaster] getName]] || $offset_x > $bound_x || $offset_y > $bound_y} {
+    incr misplaced
+  }
+}
+if {$misplaced} {
+  error "FAIL clock root: $misplaced of the cells that the clk port drives are no clock buffer in the middle of the die"
+}

@@ -9,8 +9,10 @@ load_checkpoint 10_route
 file mkdir $build/final
 
 # ---------------------------------------------------------------- fill
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4
-                  sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8
+                  sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
+                  sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2
+                  sky130_fd_sc_hd__fill_1}
 check_placement -verbose
 global_connect
 check_supplies

@@ -42,24 +42,45 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # ---------------------------------------------------------------- route
 # global_route stops with an error while any overflow is left.
 pin_access
-global_route -congestion_iterations 50 \
+global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $build/reports/congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
+report_checks -path_delay max -group_path_count 40 -format end
+report_checks -path_delay min -group_path_count 10 -format end
 
 # ---------------------------------------------------------------- repair
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# repair_design legalizes its own repeaters and stops on those that land over
+# a macro, beyond the legalizer's default reach; a wider legalization then
+# places them, and a second pass finishes the repair.
+if {[catch {repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)} message]} {
+  if {![string match *DPL-0036* $message]} { error $message }
+  puts "repair_design: $message"
+  detailed_placement -max_displacement {1000 600}
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+}
+
+# Incremental routes keep the parasitics current between repairs. They may
+# leave some overflow, which the full route below removes.
 global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_design.rpt
+detailed_placement -max_displacement {700 500}
+global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_timing.rpt
+detailed_placement -max_displacement {700 500}
+global_route -end_incremental -allow_congestion
+check_placement -verbose
+
+# ---------------------------------------------------------------- full route
+# A fresh route of every net, which again stops on any overflow, gives the
+# guides for detailed routing.
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $build/reports/congestion_final.rpt
 
 # ---------------------------------------------------------------- antennas
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30

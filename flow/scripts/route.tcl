@@ -19,6 +19,7 @@ proc route {} {
 
 # ---------------------------------------------------------------- route
 route
+write_db $build/10_route_first.odb
 
 # ---------------------------------------------------------------- antennas
 # Each repair round moves diodes in and needs another detailed route.

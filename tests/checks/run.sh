@@ -10,9 +10,9 @@ mkdir -p "$out"
 failures=0
 
 # The groups to run, all by default. The scan group needs the routed
-# netlist and its chain file, so CI, which stops at placement, leaves it
-# to make signoff.
-groups=${*:-scan four_state antenna}
+# netlist and its chain file, and the clock group a built tree, so CI,
+# which stops at placement, leaves both to make signoff.
+groups=${*:-scan clock four_state antenna}
 wanted() {
   [[ " $groups " == *" $1 "* ]]
 }
@@ -61,6 +61,22 @@ open(broken, "w").write(text[:start] + cell + text[end:])
 PYTHON
 expect_failure scan_broken_chain '^FAIL scan shift' \
   scripts/scan_shift_sim.sh "$out/broken_chain.v" "$chains" "$out/scan_broken_chain"
+fi
+
+# ---------------------------------------------------------------- clock root
+# The tree's root buffer moved to the die's south-west corner.
+if wanted clock; then
+tree=${CLOCK_ODB:-$build/final/$DESIGN.odb}
+cat > "$out/move_root.tcl" <<TCL
+read_db $tree
+set block [ord::get_db_block]
+set root [[lindex [[[\$block findBTerm clk] getNet] getITerms] 0] getInst]
+\$root setLocation [[\$block getCoreArea] xMin] [[\$block getCoreArea] yMin]
+write_db $out/moved_root.odb
+TCL
+openroad -exit -no_init "$out/move_root.tcl" > "$out/move_root.log" 2>&1
+expect_failure clock_root_in_corner 'FAIL clock root' \
+  env CLOCK_ODB="$out/moved_root.odb" CLOCK_CORNER=slow openroad -exit -no_init scripts/clock_report.tcl
 fi
 
 # ---------------------------------------------------------------- four-state
