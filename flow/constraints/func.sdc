@@ -34,25 +34,32 @@ set_load 0.010 [all_outputs]
 set_max_transition 1.0 [current_design]
 
 # ---------------------------------------------------------------- port budgets
+# The I/O revision reads this file with its own budgets in sample_budget,
+# packet_in_budget and packet_out_budget; the base budgets are the defaults.
+foreach {name budget} {sample_budget 4.4 packet_in_budget 5.0 packet_out_budget 5.0} {
+  if {![info exists ::$name]} {
+    set ::$name $budget
+  }
+}
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # sample stream
-set_input_delay  {*}$outside -max 4.4 [get_ports {sample_data[*] sample_valid}]
+set_input_delay  {*}$outside -max $::sample_budget [get_ports {sample_data[*] sample_valid}]
 set_input_delay  {*}$outside -min 0.0 [get_ports {sample_data[*] sample_valid}]
-set_output_delay {*}$outside -max 5.0 [get_ports sample_ready]
+set_output_delay {*}$outside -max $::packet_in_budget [get_ports sample_ready]
 set_output_delay {*}$outside -min 0.0 [get_ports sample_ready]
 
 # packet in
-set_input_delay  {*}$outside -max 5.0 [get_ports {pkt_in_data[*] pkt_in_valid}]
+set_input_delay  {*}$outside -max $::packet_in_budget [get_ports {pkt_in_data[*] pkt_in_valid}]
 set_input_delay  {*}$outside -min 0.0 [get_ports {pkt_in_data[*] pkt_in_valid}]
-set_output_delay {*}$outside -max 5.0 [get_ports pkt_in_ready]
+set_output_delay {*}$outside -max $::packet_in_budget [get_ports pkt_in_ready]
 set_output_delay {*}$outside -min 0.0 [get_ports pkt_in_ready]
 
 # packet out
-set_output_delay {*}$outside -max 5.0 [get_ports {pkt_out_data[*] pkt_out_valid}]
+set_output_delay {*}$outside -max $::packet_out_budget [get_ports {pkt_out_data[*] pkt_out_valid}]
 set_output_delay {*}$outside -min 0.0 [get_ports {pkt_out_data[*] pkt_out_valid}]
-set_input_delay  {*}$outside -max 5.0 [get_ports pkt_out_ready]
+set_input_delay  {*}$outside -max $::packet_out_budget [get_ports pkt_out_ready]
 set_input_delay  {*}$outside -min 0.0 [get_ports pkt_out_ready]
 
 # ---------------------------------------------------------------- reset
