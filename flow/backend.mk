@@ -17,11 +17,12 @@ SOURCES_scan_stitch := $(SCRIPTS)/scan_stitch.tcl $(COMMON) flow/config.mk
 SOURCES_cts         := $(SCRIPTS)/cts.tcl $(SDC_FUNC) $(COMMON) flow/config.mk flow/backend.mk
 SOURCES_groute      := $(SCRIPTS)/groute.tcl $(COMMON) flow/config.mk flow/backend.mk
 SOURCES_route       := $(SCRIPTS)/route.tcl $(COMMON) flow/config.mk
+SOURCES_route_fix   := $(SCRIPTS)/route_fix.tcl $(COMMON) flow/config.mk flow/backend.mk
 SOURCES_finish      := $(SCRIPTS)/finish.tcl $(COMMON)
 SOURCES_gds         := $(SCRIPTS)/gds.py
 SOURCES_views_out   := $(SCRIPTS)/views_out.tcl $(SDC_FUNC) $(COMMON)
 
-.PHONY: stitch cts global-route route finish gds views clock-report \
+.PHONY: stitch cts global-route route route-fix finish gds views clock-report \
         scan-shift-sim four-state-sim test-backend-checks
 
 # ---------------------------------------------------------------- SRAM antenna views
@@ -56,10 +57,16 @@ route: $(BUILD)/10_route.odb
 $(BUILD)/10_route.odb: $(BUILD)/9_groute.odb $(call stamp,route)
 	$(call run_openroad,route)
 
+# Repair with extracted parasitics, and the nets that it changed routed again.
+route-fix: $(BUILD)/11_fix.odb
+
+$(BUILD)/11_fix.odb: $(BUILD)/10_route.odb $(call stamp,route_fix)
+	$(call run_openroad,route_fix)
+
 # ---------------------------------------------------------------- final database and GDS
 finish: $(FINAL).odb
 
-$(FINAL).odb $(FINAL).def $(FINAL).v &: $(BUILD)/10_route.odb $(call stamp,finish)
+$(FINAL).odb $(FINAL).def $(FINAL).v &: $(BUILD)/11_fix.odb $(call stamp,finish)
 	$(call run_openroad,finish)
 
 gds: $(FINAL).gds
@@ -81,14 +88,15 @@ $(VIEWS_OUT)/$(DESIGN)_%.lib $(VIEWS_OUT)/$(DESIGN)_%.spef: $(FINAL).odb $(call 
 
 # ---------------------------------------------------------------- own checks
 # Clock skew and insertion delay at both corners, of any database.
-CLOCK_ODB ?= $(FINAL).odb
+CLOCK_ODB    ?= $(FINAL).odb
+CLOCK_REPORT ?= $(BUILD)/reports/clock.rpt
 clock-report:
 	@mkdir -p $(BUILD)/reports
 	for corner in slow fast; do \
 	  CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/logs/clock_$$corner.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/clock_$$corner.log; exit 1; }; \
 	done
-	for corner in slow fast; do sed -n '/^clock tree of/,$$p' $(BUILD)/logs/clock_$$corner.log; done | tee $(BUILD)/reports/clock.rpt
+	for corner in slow fast; do sed -n '/^clock tree of/,$$p' $(BUILD)/logs/clock_$$corner.log; done | tee $(CLOCK_REPORT)
 
 scan-shift-sim: $(FINAL).v $(BUILD)/scan_chains.txt
 	scripts/scan_shift_sim.sh $(FINAL).v $(BUILD)/scan_chains.txt $(BUILD)/scan_shift_sim

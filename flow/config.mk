@@ -57,7 +57,12 @@ export MACRO_HALO       = 10
 # them (runs 002, 004 and 005), at the cost of the utilization target.
 export BAND_MIN         = 200
 export GCELL_PITCH      = 6.9
-export GCELL_PHASE      = 1.0
+# The SRAM pins reach 1.06 um into the macro and its met1, met2 and met4
+# obstructions start 0.62 um in. A pin edge 0.6 um past a routing-grid line
+# keeps the obstructions out of the edge's grid row while the pins' centres
+# stay in it; at 1.0 um that row kept one or two vertical tracks and
+# overflowed along the south tier (run 008).
+export GCELL_PHASE      = 0.6
 export MOUTH_DENSITY    = 50
 export PIN_ORDER       ?= flow/pins/base.pins
 export PIN_START        = 6.0
@@ -82,9 +87,10 @@ export STRAP5_PITCH     = 27.2
 export PLACE_DENSITY    = 0.35
 export MAX_ROUTING_LAYER = met4
 export MIN_ROUTING_LAYER = met1
-# met1 and met2 keep about a quarter of their tracks for pin access; at
-# 0.45 and 0.35 global routing left 382 of overflow (run 007).
-export ROUTE_ADJUSTMENT = met1 0.30 met2 0.25 met3 0.05 met4 0.05
+# With the SRAM pin registers at their pins, 0.30, 0.25, 0.05 and 0.05 left
+# 94 of overflow where the FFT pocket, the resampler and ring1 meet; these
+# values route with none (run 009).
+export ROUTE_ADJUSTMENT = met1 0.20 met2 0.25 met3 0.0 met4 0.0
 export SLEW_MARGIN      = 20
 export CAP_MARGIN       = 20
 export REPAIR_TIMING   ?= 1

@@ -127,6 +127,62 @@ result macro_spacing [expr {[llength $close] == 0}] \
 result macro_inside [expr {[llength $outside] == 0}] \
   [expr {[llength $outside] ? [join $outside ", "] : "every macro inside the core"}]
 
+# ---------------------------------------------------------------- SRAM pin registers
+# Distance from each macro signal pin to its register: the register that
+# drives an input pin (through repair buffers), or the capture register of
+# a read data pin.
+proc register_behind {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} { return $inst }
+    if {[regexp {__(clk)?buf_[0-9]+$} [[$inst getMaster] getName]]} {
+      return [register_behind [[$inst findITerm A] getNet]]
+    }
+  }
+  return NULL
+}
+
+set capture {}
+foreach inst $cells {
+  if {[regexp {^g_memory\[([0-9]+)\]\.read([01])\[([0-9]+)\]\$} [string map {\\ {}} [$inst getName]] -> index port bit]} {
+    dict set capture $index/$port/$bit $inst
+  }
+}
+set distances {}
+set worst 0.0
+set farthest ""
+foreach macro $macros {
+  regexp {g_memory\[([0-9]+)\]} [string map {\\ {}} [$macro getName]] -> index
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
+    set pin [[$iterm getMTerm] getName]
+    set register NULL
+    if {[$iterm isInputSignal]} {
+      set register [register_behind $net]
+    } elseif {[regexp {^dout([01])\[([0-9]+)\]$} $pin -> port bit] && [dict exists $capture $index/$port/$bit]} {
+      set register [dict get $capture $index/$port/$bit]
+    }
+    if {$register eq "NULL"} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set box [$register getBBox]
+    set distance [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]]
+    if {$distance > $worst} {
+      set worst $distance
+      set farthest "[$register getName] at [$macro getName]/$pin"
+    }
+    lappend distances $distance
+  }
+}
+if {[llength $distances] == 0} {
+  result pin_register_distance 0 "no SRAM pin register found"
+} else {
+  set mean [expr {[::tcl::mathop::+ {*}$distances] / [llength $distances]}]
+  result pin_register_distance [expr {$worst <= 100.0}] \
+    [format "%d pins, mean %.0f um, worst %.0f um (%s), against 100 um" [llength $distances] $mean $worst $farthest]
+}
+
 # ---------------------------------------------------------------- keep-outs
 # No row reaches into a macro's halo, so no legal cell can. Cells are held to
 # the halos once they are legalized; global placement still overlaps them.

@@ -7,6 +7,12 @@ source flow/scripts/load.tcl
 load_checkpoint 5_global_place
 estimate_parasitics -placement
 
+# ---------------------------------------------------------------- port buffers
+# Every switching port gets a buffer of its own beside its pin, the cell
+# that the sign-off takes as the outside driver. test_mode, held by case
+# analysis in every mode, is left out.
+buffer_ports -buffer_cell $::env(ABC_DRIVER_CELL)
+
 # ---------------------------------------------------------------- repair
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
@@ -29,7 +35,10 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # A tie cell that abuts some cells breaks npc.2, so it keeps a site free on
 # either side.
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
-detailed_placement
+
+# Repair puts some repeaters over macros, beyond the legalizer's default
+# reach of 100 rows.
+detailed_placement -max_displacement {1000 600}
 optimize_mirroring
 check_placement -verbose -report_file_name $build/reports/check_placement.rpt
 

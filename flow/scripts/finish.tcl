@@ -5,7 +5,7 @@
 source flow/scripts/load.tcl
 
 set ::clock_tree_built 1
-load_checkpoint 10_route
+load_checkpoint 11_fix
 file mkdir $build/final
 
 # ---------------------------------------------------------------- fill

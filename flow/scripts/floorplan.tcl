@@ -268,42 +268,11 @@ foreach port {LO HI} {
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14
 
 # ---------------------------------------------------------------- pins
-# The north field starts at the core's west edge over the pin channel. The
-# south field is centred on the south pin channel.
-set order [read_pin_order $::env(PIN_ORDER)]
-set pin_pitch $::env(PIN_PITCH)
-set track_offset 0.23
-set track_pitch 0.46
-set die [$block getDieArea]
-set die_top [expr {[$die yMax] / double($dbu)}]
-
-set north_start [expr {$core_x + $::env(PIN_START)}]
-set channel_west [[dict get $found [lindex $::env(SOUTH_PIN_CHANNEL) 0] inst] getBBox]
-set channel_east [[dict get $found [lindex $::env(SOUTH_PIN_CHANNEL) 1] inst] getBBox]
-set channel_centre [expr {([$channel_west xMax] + [$channel_east xMin]) / 2.0 / $dbu}]
-set south_start [expr {$channel_centre - ([llength [dict get $order south]] - 1) * $pin_pitch / 2.0}]
-
 set pin_count 0
-dict for {edge slots} $order {
-  switch $edge {
-    north   { set start $north_start; set y [expr {$die_top - $::env(PIN_DEPTH) / 2.0}] }
-    south   { set start $south_start; set y [expr {$::env(PIN_DEPTH) / 2.0}] }
-    default { error "pins on the $edge edge are not planned" }
-  }
-  set start [expr {$track_offset + round(($start - $track_offset) / $track_pitch) * $track_pitch}]
-  set slot 0
-  foreach pin $slots {
-    if {$pin ne ""} {
-      if {[$block findBTerm $pin] eq "NULL"} {
-        error "[file tail $::env(PIN_ORDER)]: no port $pin"
-      }
-      place_pin -pin_name $pin -layer $::env(PIN_LAYER) -force_to_die_boundary \
-        -location [list [expr {$start + $slot * $pin_pitch}] $y] \
-        -pin_size [list $::env(PIN_WIDTH) $::env(PIN_DEPTH)]
-      incr pin_count
-    }
-    incr slot
-  }
+dict for {pin location} [pin_locations $::env(PIN_ORDER) $block] {
+  place_pin -pin_name $pin -layer $::env(PIN_LAYER) -force_to_die_boundary \
+    -location $location -pin_size [list $::env(PIN_WIDTH) $::env(PIN_DEPTH)]
+  incr pin_count
 }
 set port_count [llength [$block getBTerms]]
 if {$pin_count != $port_count} {

@@ -52,6 +52,21 @@ report_checks -path_delay max -group_path_count 40 -format end
 report_checks -path_delay min -group_path_count 10 -format end
 
 # ---------------------------------------------------------------- repair
+# Repairs are followed by an incremental route, which keeps the parasitics
+# current. Where that leaves overflow, a fresh route of every net follows,
+# which stops on any overflow it cannot remove.
+proc legalize_and_route {} {
+  global_route -start_incremental
+  detailed_placement -max_displacement {700 500}
+  if {[catch {global_route -end_incremental} message]} {
+    if {![string match *GRT-0116* $message]} { error $message }
+    puts "incremental route: $message, routing every net again"
+    global_route -congestion_iterations 50 -verbose \
+      -congestion_report_file $::build/reports/congestion_repair.rpt
+  }
+  estimate_parasitics -global_routing
+}
+
 # repair_design legalizes its own repeaters and stops on those that land over
 # a macro, beyond the legalizer's default reach; a wider legalization then
 # places them, and a second pass finishes the repair.
@@ -61,28 +76,16 @@ if {[catch {repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CA
   detailed_placement -max_displacement {1000 600}
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 }
+legalize_and_route
 
-# Incremental routes keep the parasitics current between repairs. They may
-# leave some overflow, which the full route below removes.
-global_route -start_incremental
-detailed_placement -max_displacement {700 500}
-global_route -end_incremental -allow_congestion
-
-estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-global_route -start_incremental
-detailed_placement -max_displacement {700 500}
-global_route -end_incremental -allow_congestion
+legalize_and_route
 check_placement -verbose
 
-# ---------------------------------------------------------------- full route
-# A fresh route of every net, which again stops on any overflow, gives the
-# guides for detailed routing.
-global_route -congestion_iterations 50 -verbose \
-  -congestion_report_file $build/reports/congestion_final.rpt
-
 # ---------------------------------------------------------------- antennas
+# Diodes come last, on the final routes. The SRAM input pins' small gate
+# area makes most of them; their load is repaired on the routed database.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $build/reports/groute_antennas.rpt

@@ -54,3 +54,60 @@ proc read_pin_order {path} {
 proc literal_brackets {pattern} {
   return [string map {[ \\[ ] \\]} $pattern]
 }
+
+# {pin {x y}} in um for every port bit in a pin-order file. The north field
+# starts at the core's west edge over the pin channel, and the south field
+# is centred on the south pin channel between two macros of the table.
+proc pin_locations {path block} {
+  set order [read_pin_order $path]
+  set dbu [$block getDefUnits]
+  set pitch $::env(PIN_PITCH)
+  set track_offset 0.23
+  set track_pitch 0.46
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+
+  set channel {}
+  foreach name $::env(SOUTH_PIN_CHANNEL) {
+    foreach row [read_macro_table $::env(MACRO_TABLE)] {
+      if {[dict get $row name] ne $name} continue
+      set pattern [literal_brackets [dict get $row instance]]
+      foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [string map {\\ ""} [$inst getName]]]} {
+          lappend channel [$inst getBBox]
+        }
+      }
+    }
+  }
+  if {[llength $channel] != 2} {
+    error "the south pin channel needs two macros, found [llength $channel]"
+  }
+  set centre [expr {([[lindex $channel 0] xMax] + [[lindex $channel 1] xMin]) / 2.0 / $dbu}]
+
+  set locations {}
+  dict for {edge slots} $order {
+    switch $edge {
+      north {
+        set start [expr {[$core xMin] / double($dbu) + $::env(PIN_START)}]
+        set y [expr {[$die yMax] / double($dbu) - $::env(PIN_DEPTH) / 2.0}]
+      }
+      south {
+        set start [expr {$centre - ([llength $slots] - 1) * $pitch / 2.0}]
+        set y [expr {$::env(PIN_DEPTH) / 2.0}]
+      }
+      default { error "pins on the $edge edge are not planned" }
+    }
+    set start [expr {$track_offset + round(($start - $track_offset) / $track_pitch) * $track_pitch}]
+    set slot 0
+    foreach pin $slots {
+      if {$pin ne ""} {
+        if {[$block findBTerm $pin] eq "NULL"} {
+          error "[file tail $path]: no port $pin"
+        }
+        dict set locations $pin [list [expr {$start + $slot * $pitch}] $y]
+      }
+      incr slot
+    }
+  }
+  return $locations
+}

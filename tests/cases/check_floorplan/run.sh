@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run.sh : floorplan check on the placed design and on two bad inputs
+# run.sh : floorplan check on the placed design and on three bad inputs
 # ============================================================================
 set -u
 cd "$(dirname "$0")/../../.."
@@ -43,6 +43,11 @@ CHECK_DATABASE="$database" TURNED_DATABASE="$scratch/turned.odb" \
   openroad -exit -no_init $here/turn_macro.tcl > "$scratch/turn.log" 2>&1
 expect turned_macro 1 "FAIL macro_orientation" \
   env CHECK_DATABASE="$scratch/turned.odb" $check
+
+CHECK_DATABASE="$database" MOVED_DATABASE="$scratch/moved.odb" \
+  openroad -exit -no_init $here/move_register.tcl > "$scratch/move.log" 2>&1
+expect moved_register 1 "FAIL pin_register_distance" \
+  env CHECK_DATABASE="$scratch/moved.odb" $check
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
