@@ -139,4 +139,5 @@ clean-flow:
 
 # ---------------------------------------------------------------- later stages and tests
 include flow/backend.mk
+include flow/eco.mk
 include flow/project.mk

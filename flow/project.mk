@@ -49,19 +49,27 @@ unit:
 	$(MAKE) --no-print-directory -C tests/unit/control
 
 # ---------------------------------------------------------------- sign-off
-# From a clean checkout: every stage to GDS and the views, the whole command,
-# then the project's own checks on the routed design.
-signoff: views
+# From a clean checkout: every stage of both revisions to GDS and the views,
+# the whole command on each, then the project's own checks on the routed
+# designs. The verdicts are the last lines of the two sign-off logs.
+ECO_CONFIG := signoff/kohat_acq_eco.toml
+
+signoff: views eco-views
 	$(MAKE) --no-print-directory signoff-run
 
 signoff-run:
+	@mkdir -p $(BUILD)/logs
 	-signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) 2>&1 | tee $(BUILD)/logs/signoff.log
+	-signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) 2>&1 | tee $(BUILD)/logs/signoff_eco.log
 	$(MAKE) --no-print-directory clock-report
+	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(ECO).odb CLOCK_REPORT=$(BUILD)/reports/clock_eco.rpt
 	$(MAKE) --no-print-directory scan-shift-sim
 	$(MAKE) --no-print-directory four-state-sim
 	$(MAKE) --no-print-directory test-backend-checks
 	CHECK_DATABASE=$(FINAL).odb $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_DATABASE=$(ECO).odb PIN_ORDER=$(ECO_PIN_ORDER) $(OPENROAD) scripts/check_floorplan.tcl
 	tail -1 $(BUILD)/logs/signoff.log | grep -q "SIGNOFF PASS"
+	tail -1 $(BUILD)/logs/signoff_eco.log | grep -q "SIGNOFF PASS"
 
 # ---------------------------------------------------------------- pictures
 # Placement picture with flops coloured by unit, of any database.

@@ -12,8 +12,10 @@ build = os.environ["BUILD"]
 pdk = os.path.join(os.environ["PDK_ROOT"], "sky130A")
 cells = os.environ["SRAM_CELLS"].split()
 
-def_file = os.path.join(build, "final", design + ".def")
-gds_file = os.path.join(build, "final", design + ".gds")
+# GDS_STEM names another database's DEF and GDS, such as the I/O revision's.
+stem = os.environ.get("GDS_STEM", os.path.join(build, "final", design))
+def_file = stem + ".def"
+gds_file = stem + ".gds"
 
 # LEF files by absolute path: the platform's .lyt names them relative to the
 # DEF's folder, and a DEF read from elsewhere then loses its vias silently.

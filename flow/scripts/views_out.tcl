@@ -7,12 +7,21 @@
 # clock-to-output at the fast one too. VIEW_CORNER is slow, fast or abstract.
 set build  $::env(BUILD)
 set corner $::env(VIEW_CORNER)
-set out    $build/views_out
 set design $::env(DESIGN)
 set_thread_count $::env(THREADS)
+
+# VIEW_STEM and VIEW_OUT name another database and its views folder, such
+# as the I/O revision's, whose budgets come in as Tcl variables.
+set stem $build/final/$design
+set out  $build/views_out
+if {[info exists ::env(VIEW_STEM)]} { set stem $::env(VIEW_STEM) }
+if {[info exists ::env(VIEW_OUT)]}  { set out  $::env(VIEW_OUT) }
+if {[info exists ::env(VIEW_BUDGETS)]} {
+  foreach {name budget} $::env(VIEW_BUDGETS) { set ::$name $budget }
+}
 file mkdir $out
 
-read_db $build/final/$design.odb
+read_db $stem.odb
 
 # ---------------------------------------------------------------- abstract, netlist, SDC
 if {$corner eq "abstract"} {

@@ -1,0 +1,192 @@
+# ============================================================================
+# eco.tcl : I/O revision on the routed base database
+# ============================================================================
+
+source flow/scripts/load.tcl
+source flow/scripts/tables.tcl
+
+# The revision's port budgets, read by the functional constraints.
+foreach {name budget} $::env(ECO_BUDGETS) {
+  set ::$name $budget
+}
+set ::clock_tree_built  1
+load_checkpoint final/$::env(DESIGN)
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set eco   $build/eco
+file mkdir $eco
+
+# ---------------------------------------------------------------- start state
+# Master and place of every cell, to list what the revision touched.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+remove_fillers
+
+# ---------------------------------------------------------------- frozen clock tree
+# No clock buffer or gate may change, and the clock nets keep their wires.
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets $net
+  }
+}
+foreach inst [$block getInsts] {
+  if {[regexp {__(clkbuf|dlclkp|sdlclkp)_} [[$inst getMaster] getName]]} {
+    set_dont_touch [get_cells [string map {\\ ""} [$inst getName]]]
+  }
+}
+foreach net $clock_nets {
+  set_dont_touch [get_nets [string map {\\ ""} [$net getName]]]
+}
+
+# ---------------------------------------------------------------- pins
+global_route -start_incremental
+set moved_pins {}
+dict for {pin location} [pin_locations $::env(ECO_PIN_ORDER) $block] {
+  set box [[lindex [[$block findBTerm $pin] getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  if {abs($x - [lindex $location 0]) > 0.001} {
+    place_pin -pin_name $pin -layer $::env(PIN_LAYER) -force_to_die_boundary \
+      -location $location -pin_size [list $::env(PIN_WIDTH) $::env(PIN_DEPTH)]
+    lappend moved_pins $pin
+  }
+}
+puts "[llength $moved_pins] pins moved"
+
+# ---------------------------------------------------------------- port registers
+# The cells from a pin to its register: the port buffer and any repair
+# buffers, then the register itself.
+proc port_cells {pin} {
+  set bterm [$::block findBTerm $pin]
+  set net [$bterm getNet]
+  set cells {}
+  while {1} {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      set iterms {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend iterms $iterm }
+      }
+    } else {
+      set iterms [$net getITerms]
+    }
+    if {[llength $iterms] != 1} {
+      error "$pin meets [llength $iterms] cells on [$net getName], one expected"
+    }
+    set inst [[lindex $iterms 0] getInst]
+    lappend cells $inst
+    if {[[$inst getMaster] isSequential]} {
+      return $cells
+    }
+    if {![regexp {__(clk)?buf_[0-9]+$} [[$inst getMaster] getName]]} {
+      error "$pin reaches [$inst getName] before a register"
+    }
+    set net [[$inst findITerm [expr {[$bterm getIoType] eq "OUTPUT" ? "A" : "X"}]] getNet]
+  }
+}
+
+# Each moved pin takes its port cells along: they go to the pin's new x and
+# keep their rows, while every other cell is locked.
+set movers {}
+foreach pin $moved_pins {
+  set box [[lindex [[$block findBTerm $pin] getBPins] 0] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  foreach inst [port_cells $pin] {
+    lassign [$inst getLocation] x y
+    dict set movers $inst [list [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $y]
+  }
+}
+if {[llength [dict keys $movers]] > 40} {
+  error "[llength [dict keys $movers]] port cells would move, at most 40 may"
+}
+
+foreach inst [$block getInsts] {
+  if {![dict exists $movers $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+dict for {inst location} $movers {
+  $inst setLocation {*}$location
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# ---------------------------------------------------------------- rewire
+set touched {}
+foreach pin $moved_pins {
+  lappend touched [[$block findBTerm $pin] getNet]
+}
+dict for {inst location} $movers {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ni $touched} {
+      lappend touched $net
+    }
+  }
+}
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $eco/congestion.rpt
+
+# ---------------------------------------------------------------- repair
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# ---------------------------------------------------------------- route
+detailed_route -output_drc $eco/route_drc.rpt -verbose 1
+set file [open $eco/route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+set antenna_nets [check_antennas -report_file $eco/antennas.rpt]
+if {$violations > 0 || $antenna_nets > 0} {
+  write_db $eco/$::env(DESIGN)_failed.odb
+  error "the revision's route leaves $violations violations and $antenna_nets antenna nets"
+}
+
+# ---------------------------------------------------------------- fill and views
+filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8
+                  sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
+                  sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2
+                  sky130_fd_sc_hd__fill_1}
+check_placement -verbose
+global_connect
+check_supplies
+
+# ---------------------------------------------------------------- touched cells
+set report [open $eco/touched_cells.txt w]
+puts $report "# cell master change, of the I/O revision against the base database"
+set counts {added 0 resized 0 moved 0}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[string match *fill* $master] || [string match *decap* $master]} continue
+  if {![dict exists $before $name]} {
+    set change added
+  } elseif {[lindex [dict get $before $name] 0] ne $master} {
+    set change resized
+  } elseif {[lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+    set change moved
+  } else {
+    continue
+  }
+  dict incr counts $change
+  puts $report "$name $master $change"
+}
+close $report
+puts "touched cells: $counts"
+if {[::tcl::mathop::+ {*}[dict values $counts]] > 800} {
+  error "the revision touches more than 800 cells: $counts"
+}
+
+write_db      $eco/$::env(DESIGN).odb
+write_def     $eco/$::env(DESIGN).def
+write_verilog $eco/$::env(DESIGN).v
