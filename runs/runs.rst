@@ -18,4 +18,6 @@ Run   Change                Stage       WNS ns   TNS ns    Hold ns  Overflow  DR
 005   B: wide channels      placement   +0.14    0.00      --       6,982     --     --         005-bands-and-channels
 006   bands 200, channels   global rte  +0.26    --        +0.10    2,934     --     --         006-revised-floorplan
 007   density 0.35          global rte  +0.04    --        +0.10    382       --     --         007-spread-placement
+008   met1/met2 room        global rte  -0.35    -12.03    +0.06    0         --     --         008-routing-room
+009   pin registers, phase  global rte  -0.09    -0.12     +0.10    0         --     --         009-pin-registers
 ====  ====================  ==========  =======  ========  =======  ========  =====  =========  =====================
