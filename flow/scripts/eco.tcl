@@ -57,48 +57,55 @@ puts "[llength $moved_pins] pins moved"
 
 # ---------------------------------------------------------------- port registers
 # The cells from a pin to its register: the port buffer and any repair
-# buffers, then the register itself.
+# buffers, then the register itself. An input that fans out before a
+# register, as pkt_out_ready does, takes its buffers only.
 proc port_cells {pin} {
   set bterm [$::block findBTerm $pin]
+  set output [expr {[$bterm getIoType] eq "OUTPUT"}]
   set net [$bterm getNet]
   set cells {}
   while {1} {
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      set iterms {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { lappend iterms $iterm }
-      }
-    } else {
-      set iterms [$net getITerms]
+    set iterms {}
+    foreach iterm [$net getITerms] {
+      if {!$output || [$iterm isOutputSignal]} { lappend iterms $iterm }
     }
     if {[llength $iterms] != 1} {
-      error "$pin meets [llength $iterms] cells on [$net getName], one expected"
-    }
-    set inst [[lindex $iterms 0] getInst]
-    lappend cells $inst
-    if {[[$inst getMaster] isSequential]} {
+      if {$output || [llength $cells] == 0} {
+        error "$pin meets [llength $iterms] cells on [$net getName]"
+      }
       return $cells
     }
-    if {![regexp {__(clk)?buf_[0-9]+$} [[$inst getMaster] getName]]} {
-      error "$pin reaches [$inst getName] before a register"
+    set inst [[lindex $iterms 0] getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+      return [concat $cells [list $inst]]
     }
-    set net [[$inst findITerm [expr {[$bterm getIoType] eq "OUTPUT" ? "A" : "X"}]] getNet]
+    if {![regexp {__(clk)?buf_[0-9]+$} [$master getName]]} {
+      if {$output} { error "$pin reaches [$inst getName] before a register" }
+      return $cells
+    }
+    lappend cells $inst
+    set net [[$inst findITerm [expr {$output ? "A" : "X"}]] getNet]
   }
 }
 
 # Each moved pin takes its port cells along: they go to the pin's new x and
-# keep their rows, while every other cell is locked.
+# keep their rows, while every other cell is locked. At most 40 of them may
+# be registers.
 set movers {}
+set registers 0
 foreach pin $moved_pins {
   set box [[lindex [[$block findBTerm $pin] getBPins] 0] getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   foreach inst [port_cells $pin] {
     lassign [$inst getLocation] x y
     dict set movers $inst [list [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $y]
+    if {[[$inst getMaster] isSequential]} { incr registers }
   }
 }
-if {[llength [dict keys $movers]] > 40} {
-  error "[llength [dict keys $movers]] port cells would move, at most 40 may"
+puts "[dict size $movers] port cells move, $registers of them registers"
+if {$registers > 40} {
+  error "$registers port registers would move, at most 40 may"
 }
 
 foreach inst [$block getInsts] {
