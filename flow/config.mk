@@ -53,9 +53,12 @@ export CORE_MARGIN      = 20
 export SITE             = unithd
 export MACRO_TABLE      = flow/macros.tbl
 export MACRO_HALO       = 10
-# Bands of 200 um between the tiers: global routing on met1 to met4 needs
-# them (runs 002, 004 and 005), at the cost of the utilization target.
-export BAND_MIN         = 200
+# Bands of 240 um between the tiers: global routing on met1 to met4 needs
+# them (runs 002, 004 and 005), at the cost of the utilization target. At
+# 200 um the global route met no overflow only with met1 at 0.20, and the
+# detailed route then stalled at 41,000 met1 shorts; 240 um routes globally
+# with met1 at 0.45 and in detail with no violation (run 010).
+export BAND_MIN         = 240
 export GCELL_PITCH      = 6.9
 # The SRAM pins reach 1.06 um into the macro and its met1, met2 and met4
 # obstructions start 0.62 um in. A pin edge 0.6 um past a routing-grid line
@@ -88,9 +91,11 @@ export PLACE_DENSITY    = 0.35
 export MAX_ROUTING_LAYER = met4
 export MIN_ROUTING_LAYER = met1
 # With the SRAM pin registers at their pins, 0.30, 0.25, 0.05 and 0.05 left
-# 94 of overflow where the FFT pocket, the resampler and ring1 meet; these
-# values route with none (run 009).
-export ROUTE_ADJUSTMENT = met1 0.20 met2 0.25 met3 0.0 met4 0.0
+# 94 of overflow where the FFT pocket, the resampler and ring1 meet (run
+# 009). met1 at 0.20 routed globally but loaded met1 with 43% of the wire,
+# which the detailed route could not clear; 0.45 keeps met1 for cell pins
+# and routes on 240 um bands with no overflow (run 010).
+export ROUTE_ADJUSTMENT = met1 0.45 met2 0.25 met3 0.0 met4 0.0
 export SLEW_MARGIN      = 20
 export CAP_MARGIN       = 20
 export REPAIR_TIMING   ?= 1
