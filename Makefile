@@ -139,5 +139,6 @@ clean-flow:
 
 # ---------------------------------------------------------------- later stages and tests
 include flow/backend.mk
+include flow/fix.mk
 include flow/eco.mk
 include flow/project.mk

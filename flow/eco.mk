@@ -11,15 +11,29 @@ ECO       := $(BUILD)/eco/$(DESIGN)
 ECO_VIEWS := $(BUILD)/eco/views_out
 
 SOURCES_eco := $(SCRIPTS)/eco.tcl $(SCRIPTS)/tables.tcl $(SDC_FUNC) $(COMMON) $(ECO_PIN_ORDER) flow/config.mk flow/eco.mk
+ECO_SIGNOFF := $(BUILD)/eco_signoff
 
 .PHONY: eco eco-views
 
 # ---------------------------------------------------------------- database and GDS
-# A script on the routed base database: pins, port cells and repair only.
+# Scripts on the routed base database: pins and port cells move and their
+# nets are routed again, then repair on the command's extraction of that,
+# then fill. No other change is made.
 eco: $(ECO).gds
 
-$(ECO).odb $(ECO).def $(ECO).v &: $(FINAL).odb $(call stamp,eco)
+$(BUILD)/eco/1_moved.odb $(BUILD)/eco/base_cells.txt &: $(FINAL).odb $(call stamp,eco)
 	$(call run_openroad,eco)
+
+$(ECO_SIGNOFF)/parasitics/slow.spef $(ECO_SIGNOFF)/parasitics/fast.spef &: $(BUILD)/eco/1_moved.odb
+	$(call signoff_parasitics,signoff/kohat_acq_eco.toml,$(BUILD)/eco/1_moved,$(ECO_SIGNOFF))
+
+$(BUILD)/eco/2_fix.odb: $(BUILD)/eco/1_moved.odb $(ECO_SIGNOFF)/parasitics/slow.spef $(ECO_SIGNOFF)/parasitics/fast.spef $(call stamp,route_fix)
+	FIX_FROM=eco/1_moved FIX_TO=eco/2_fix FIX_CLOCK_PIN=0 FIX_BUDGETS="$(ECO_BUDGETS)" FIX_PARASITICS=$(ECO_SIGNOFF)/parasitics \
+	  $(OPENROAD) $(SCRIPTS)/route_fix.tcl > $(BUILD)/logs/eco_fix.log 2>&1 || { tail -20 $(BUILD)/logs/eco_fix.log; false; }
+
+$(ECO).odb $(ECO).def $(ECO).v &: $(BUILD)/eco/2_fix.odb $(BUILD)/eco/base_cells.txt $(call stamp,finish)
+	FINISH_FROM=eco/2_fix FINISH_TO=eco/$(DESIGN) FINISH_BASE_CELLS=$(BUILD)/eco/base_cells.txt \
+	  $(OPENROAD) $(SCRIPTS)/finish.tcl > $(BUILD)/logs/eco_finish.log 2>&1 || { tail -20 $(BUILD)/logs/eco_finish.log; false; }
 
 $(ECO).gds: $(ECO).def $(call stamp,gds) $(ANTENNA_LEFS)
 	@mkdir -p $(BUILD)/logs

@@ -4,9 +4,14 @@
 
 include = "signoff/kohat_acq_common.toml"
 
+# The flow's repair stage reads this configuration's extraction of the
+# routed database before fill (layout = build/flow/10_route).
+[vars]
+layout = "build/flow/final/kohat_acq"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb   = "build/flow/final/kohat_acq.odb"
+odb   = "$layout.odb"
 gds   = "build/flow/final/kohat_acq.gds"
 
 # ---------------------------------------------------------------- modes

@@ -4,9 +4,14 @@
 
 include = "signoff/kohat_acq_common.toml"
 
+# The flow's repair round reads this configuration's extraction of the
+# first round's database (layout = build/flow/eco/1_moved).
+[vars]
+layout = "build/flow/eco/kohat_acq"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb   = "build/flow/eco/kohat_acq.odb"
+odb   = "$layout.odb"
 gds   = "build/flow/eco/kohat_acq.gds"
 
 # ---------------------------------------------------------------- modes

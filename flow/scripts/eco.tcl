@@ -1,6 +1,10 @@
 # ============================================================================
-# eco.tcl : I/O revision on the routed base database
+# eco.tcl : I/O revision on the routed base database, first round
 # ============================================================================
+# Moves the packet-out pins and their port cells on the final base database
+# and routes the touched nets again. Repair follows in route_fix.tcl, on
+# the sign-off command's extraction of this round's database, and fill in
+# finish.tcl.
 
 source flow/scripts/load.tcl
 source flow/scripts/tables.tcl
@@ -15,14 +19,18 @@ set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set eco   $build/eco
 file mkdir $eco
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock met3-$::env(MAX_ROUTING_LAYER)
 
 # ---------------------------------------------------------------- start state
-# Master and place of every cell, to list what the revision touched.
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+# Master and place of every cell, against which finish.tcl lists what the
+# revision touched.
 remove_fillers
+set file [open $eco/base_cells.txt w]
+foreach inst [$block getInsts] {
+  puts $file [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+close $file
 
 # ---------------------------------------------------------------- frozen clock tree
 # No clock buffer or gate may change, and the clock nets keep their wires.
@@ -143,57 +151,24 @@ foreach net $touched {
 }
 global_route -end_incremental -congestion_report_file $eco/congestion.rpt
 
-# ---------------------------------------------------------------- repair
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-
 # ---------------------------------------------------------------- route
-detailed_route -output_drc $eco/route_drc.rpt -verbose 1
+proc route {} {
+  detailed_route -output_drc $::eco/route_drc.rpt -verbose 1
+}
+route
+set rounds 0
+while {[check_antennas] > 0 && $rounds < 3} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+  route
+  incr rounds
+}
+set antenna_nets [check_antennas -report_file $eco/antennas.rpt]
 set file [open $eco/route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $file]]
 close $file
-set antenna_nets [check_antennas -report_file $eco/antennas.rpt]
+puts "router violations $violations, antenna nets $antenna_nets"
 if {$violations > 0 || $antenna_nets > 0} {
-  write_db $eco/$::env(DESIGN)_failed.odb
+  write_db $eco/1_moved_failed.odb
   error "the revision's route leaves $violations violations and $antenna_nets antenna nets"
 }
-
-# ---------------------------------------------------------------- fill and views
-filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8
-                  sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
-                  sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2
-                  sky130_fd_sc_hd__fill_1}
-check_placement -verbose
-global_connect
-check_supplies
-
-# ---------------------------------------------------------------- touched cells
-set report [open $eco/touched_cells.txt w]
-puts $report "# cell master change, of the I/O revision against the base database"
-set counts {added 0 resized 0 moved 0}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {[string match *fill* $master] || [string match *decap* $master]} continue
-  if {![dict exists $before $name]} {
-    set change added
-  } elseif {[lindex [dict get $before $name] 0] ne $master} {
-    set change resized
-  } elseif {[lindex [dict get $before $name] 1] ne [$inst getLocation]} {
-    set change moved
-  } else {
-    continue
-  }
-  dict incr counts $change
-  puts $report "$name $master $change"
-}
-close $report
-puts "touched cells: $counts"
-if {[::tcl::mathop::+ {*}[dict values $counts]] > 800} {
-  error "the revision touches more than 800 cells: $counts"
-}
-
-write_db      $eco/$::env(DESIGN).odb
-write_def     $eco/$::env(DESIGN).def
-write_verilog $eco/$::env(DESIGN).v
+write_db $eco/1_moved.odb

@@ -1,12 +1,18 @@
 # ============================================================================
 # finish.tcl : fill cells and the final database, DEF and netlist
 # ============================================================================
+# FINISH_FROM names the routed checkpoint and FINISH_TO the stem of the
+# views, both under the build folder. For a revision, FINISH_BASE_CELLS
+# names the base database's cell list, against which the cells that the
+# revision added, resized or moved are listed and counted.
 
 source flow/scripts/load.tcl
 
 set ::clock_tree_built 1
-load_checkpoint 11_fix
-file mkdir $build/final
+load_checkpoint $::env(FINISH_FROM)
+set block [ord::get_db_block]
+set stem  $build/$::env(FINISH_TO)
+file mkdir [file dirname $stem]
 
 # ---------------------------------------------------------------- fill
 filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8
@@ -17,7 +23,44 @@ check_placement -verbose
 global_connect
 check_supplies
 
+# ---------------------------------------------------------------- revision's changes
+# At most 800 cells may change, fill aside.
+if {[info exists ::env(FINISH_BASE_CELLS)]} {
+  set base {}
+  set file [open $::env(FINISH_BASE_CELLS)]
+  foreach line [split [read $file] \n] {
+    if {[llength $line] == 4} {
+      dict set base [lindex $line 0] [lrange $line 1 end]
+    }
+  }
+  close $file
+  set report [open $stem.touched w]
+  puts $report "# cell master change, of the revision against the base database"
+  set counts {added 0 resized 0 moved 0}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[regexp {__(fill|decap)_} $master]} continue
+    if {![dict exists $base $name]} {
+      set change added
+    } elseif {[lindex [dict get $base $name] 0] ne $master} {
+      set change resized
+    } elseif {[lrange [dict get $base $name] 1 2] ne [$inst getLocation]} {
+      set change moved
+    } else {
+      continue
+    }
+    dict incr counts $change
+    puts $report [list $name $master $change]
+  }
+  close $report
+  puts "touched cells: $counts"
+  if {[::tcl::mathop::+ {*}[dict values $counts]] > 800} {
+    error "the revision touches more than 800 cells: $counts"
+  }
+}
+
 # ---------------------------------------------------------------- views
-write_db      $build/final/$::env(DESIGN).odb
-write_def     $build/final/$::env(DESIGN).def
-write_verilog $build/final/$::env(DESIGN).v
+write_db      $stem.odb
+write_def     $stem.def
+write_verilog $stem.v

@@ -1,0 +1,33 @@
+# ============================================================================
+# fix.mk : repair on the routed database, with the command's own extraction
+# ============================================================================
+# The repair stage (route_fix.tcl) and the final stage (finish.tcl) take
+# their checkpoints from these variables; the I/O revision's rules in
+# eco.mk set them for its own rounds.
+
+export FIX_FROM      ?= 10_route
+export FIX_TO        ?= 11_fix
+export FIX_CLOCK_PIN ?= 1
+export FINISH_FROM   ?= 11_fix
+export FINISH_TO     ?= final/$(DESIGN)
+
+SOURCES_route_fix += flow/fix.mk
+
+# ---------------------------------------------------------------- sign-off parasitics
+# signoff_parasitics,CONFIG,LAYOUT,OUT: the command's extraction of a layout
+# (a database path without .odb) at both corners, in OUT/parasitics. The run
+# stops at the parasitics check and says SIGNOFF PARTIAL.
+define signoff_parasitics
+	@mkdir -p $(BUILD)/logs
+	-signoff run $(1) -D layout=$(2) --only parasitics --out $(3) > $(3).log 2>&1
+	test -s $(3)/parasitics/slow.spef -a -s $(3)/parasitics/fast.spef || { tail -20 $(3).log; false; }
+endef
+
+FIX_SIGNOFF := $(BUILD)/fix_signoff
+export FIX_PARASITICS ?= $(FIX_SIGNOFF)/parasitics
+
+$(FIX_SIGNOFF)/parasitics/slow.spef $(FIX_SIGNOFF)/parasitics/fast.spef &: $(BUILD)/10_route.odb
+	$(call signoff_parasitics,signoff/kohat_acq.toml,$(BUILD)/10_route,$(FIX_SIGNOFF))
+
+# The repair reads them.
+$(BUILD)/11_fix.odb: $(FIX_SIGNOFF)/parasitics/slow.spef $(FIX_SIGNOFF)/parasitics/fast.spef
