@@ -13,6 +13,10 @@ export FINISH_TO     ?= final/$(DESIGN)
 
 SOURCES_route_fix += flow/fix.mk
 
+# The clock report times a routed database with the command's extraction of
+# it, from the last whole sign-off run of the base revision.
+export CLOCK_SPEFS ?= build/signoff/$(DESIGN)/parasitics
+
 # ---------------------------------------------------------------- sign-off parasitics
 # signoff_parasitics,CONFIG,LAYOUT,OUT: the command's extraction of a layout
 # (a database path without .odb) at both corners, in OUT/parasitics. The run

@@ -62,7 +62,8 @@ signoff-run:
 	-signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) 2>&1 | tee $(BUILD)/logs/signoff.log
 	-signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) 2>&1 | tee $(BUILD)/logs/signoff_eco.log
 	$(MAKE) --no-print-directory clock-report
-	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(ECO).odb CLOCK_REPORT=$(BUILD)/reports/clock_eco.rpt
+	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(ECO).odb CLOCK_REPORT=$(BUILD)/reports/clock_eco.rpt \
+	  CLOCK_SPEFS=build/signoff/$(DESIGN)_eco/parasitics
 	$(MAKE) --no-print-directory scan-shift-sim
 	$(MAKE) --no-print-directory four-state-sim
 	$(MAKE) --no-print-directory test-backend-checks

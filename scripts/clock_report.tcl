@@ -29,10 +29,18 @@ set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
+# A routed database is timed with the sign-off command's extraction of it
+# (CLOCK_SPEFS, a folder with one SPEF a corner), read with the divider that
+# the file names, since a flat name can hold a slash.
 if {$routed} {
-  extract_parasitics -ext_model_file \
-    $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
-  set source "extracted, $rc RC"
+  if {![info exists ::env(CLOCK_SPEFS)] || ![file exists $::env(CLOCK_SPEFS)/$corner.spef]} {
+    error "a routed database needs CLOCK_SPEFS with $corner.spef"
+  }
+  set spef $::env(CLOCK_SPEFS)/$corner.spef
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+  read_spef $spef
+  sta::set_path_divider /
+  set source "extracted by the sign-off command, $rc RC"
 } else {
   source $::env(RC_TCL)
   estimate_parasitics -placement
@@ -104,14 +112,32 @@ foreach {group values} [concat $kinds [lsort -stride 2 $branches]] {
 
 # ---------------------------------------------------------------- root position
 # The tree's roots, the buffers that the clk port drives, must stand in the
-# middle ninth of the die, a third of its width and of its height.
+# middle ninth of the die, a third of its width and of its height. A lone
+# buffer within 50 um of the pin only passes the clock on, and the cells
+# behind it are the roots. Antenna diodes are no loads.
 set die     [$block getDieArea]
 set dbu     [$block getDefUnits]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0}]
 set bound_x [expr {[$die dx] / 6.0 / $dbu}]
 set bound_y [expr {[$die dy] / 6.0 / $dbu}]
-set roots [[[$block findBTerm clk] getNet] getITerms]
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set net [[$block findBTerm clk] getNet]
+while {1} {
+  set roots {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+      lappend roots $iterm
+    }
+  }
+  if {[llength $roots] != 1} break
+  set inst [[lindex $roots 0] getInst]
+  lassign [$inst getLocation] x y
+  set distance [expr {(abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])) / $dbu}]
+  if {![string match *clkbuf* [[$inst getMaster] getName]] || $distance > 50} break
+  puts [format "pin buffer %s %.1f um from the clk pin" [$inst getName] $distance]
+  set net [[$inst findITerm X] getNet]
+}
 if {[llength $roots] == 0} {
   error "FAIL clock root: the clk port drives nothing"
 }

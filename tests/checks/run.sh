@@ -64,14 +64,22 @@ expect_failure scan_broken_chain '^FAIL scan shift' \
 fi
 
 # ---------------------------------------------------------------- clock root
-# The tree's root buffer moved to the die's south-west corner.
+# The tree's root buffers, behind the clock pin's buffer where there is
+# one, moved to the die's south-west corner.
 if wanted clock; then
 tree=${CLOCK_ODB:-$build/final/$DESIGN.odb}
 cat > "$out/move_root.tcl" <<TCL
 read_db $tree
 set block [ord::get_db_block]
-set root [[lindex [[[\$block findBTerm clk] getNet] getITerms] 0] getInst]
-\$root setLocation [[\$block getCoreArea] xMin] [[\$block getCoreArea] yMin]
+set net [[\$block findBTerm clk] getNet]
+set pin_buffer [\$block findInst clkbuf_pin]
+if {\$pin_buffer ne "NULL"} { set net [[\$pin_buffer findITerm X] getNet] }
+foreach iterm [\$net getITerms] {
+  set root [\$iterm getInst]
+  if {[\$iterm isInputSignal] && [string match *clkbuf* [[\$root getMaster] getName]]} {
+    \$root setLocation [[\$block getCoreArea] xMin] [[\$block getCoreArea] yMin]
+  }
+}
 write_db $out/moved_root.odb
 TCL
 openroad -exit -no_init "$out/move_root.tcl" > "$out/move_root.log" 2>&1
