@@ -24,10 +24,12 @@ eco: $(ECO).gds
 $(BUILD)/eco/1_moved.odb $(BUILD)/eco/base_cells.txt &: $(FINAL).odb $(call stamp,eco)
 	$(call run_openroad,eco)
 
-$(ECO_SIGNOFF)/parasitics/slow.spef $(ECO_SIGNOFF)/parasitics/fast.spef &: $(BUILD)/eco/1_moved.odb
+ECO_SPEFS := $(ECO_SIGNOFF)/parasitics/$(SLOW_CORNER).spef $(ECO_SIGNOFF)/parasitics/$(FAST_CORNER).spef
+
+$(ECO_SPEFS) &: $(BUILD)/eco/1_moved.odb
 	$(call signoff_parasitics,signoff/kohat_acq_eco.toml,$(BUILD)/eco/1_moved,$(ECO_SIGNOFF))
 
-$(BUILD)/eco/2_fix.odb: $(BUILD)/eco/1_moved.odb $(ECO_SIGNOFF)/parasitics/slow.spef $(ECO_SIGNOFF)/parasitics/fast.spef $(call stamp,route_fix)
+$(BUILD)/eco/2_fix.odb: $(BUILD)/eco/1_moved.odb $(ECO_SPEFS) $(call stamp,route_fix)
 	FIX_FROM=eco/1_moved FIX_TO=eco/2_fix FIX_CLOCK_PIN=0 FIX_BUDGETS="$(ECO_BUDGETS)" FIX_PARASITICS=$(ECO_SIGNOFF)/parasitics \
 	  $(OPENROAD) $(SCRIPTS)/route_fix.tcl > $(BUILD)/logs/eco_fix.log 2>&1 || { tail -20 $(BUILD)/logs/eco_fix.log; false; }
 

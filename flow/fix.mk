@@ -18,20 +18,26 @@ SOURCES_route_fix += flow/fix.mk
 export CLOCK_SPEFS ?= build/signoff/$(DESIGN)/parasitics
 
 # ---------------------------------------------------------------- sign-off parasitics
+# The command names each SPEF after its corner's Liberty view.
+export SLOW_CORNER := $(patsubst sky130_fd_sc_hd__%.lib,%,$(notdir $(SLOW_LIB)))
+export FAST_CORNER := $(patsubst sky130_fd_sc_hd__%.lib,%,$(notdir $(FAST_LIB)))
+
 # signoff_parasitics,CONFIG,LAYOUT,OUT: the command's extraction of a layout
 # (a database path without .odb) at both corners, in OUT/parasitics. The run
 # stops at the parasitics check and says SIGNOFF PARTIAL.
 define signoff_parasitics
 	@mkdir -p $(BUILD)/logs
 	-signoff run $(1) -D layout=$(2) --only parasitics --out $(3) > $(3).log 2>&1
-	test -s $(3)/parasitics/slow.spef -a -s $(3)/parasitics/fast.spef || { tail -20 $(3).log; false; }
+	test -s $(3)/parasitics/$(SLOW_CORNER).spef -a -s $(3)/parasitics/$(FAST_CORNER).spef || { tail -20 $(3).log; false; }
 endef
 
 FIX_SIGNOFF := $(BUILD)/fix_signoff
 export FIX_PARASITICS ?= $(FIX_SIGNOFF)/parasitics
 
-$(FIX_SIGNOFF)/parasitics/slow.spef $(FIX_SIGNOFF)/parasitics/fast.spef &: $(BUILD)/10_route.odb
+FIX_SPEFS := $(FIX_SIGNOFF)/parasitics/$(SLOW_CORNER).spef $(FIX_SIGNOFF)/parasitics/$(FAST_CORNER).spef
+
+$(FIX_SPEFS) &: $(BUILD)/10_route.odb
 	$(call signoff_parasitics,signoff/kohat_acq.toml,$(BUILD)/10_route,$(FIX_SIGNOFF))
 
 # The repair reads them.
-$(BUILD)/11_fix.odb: $(FIX_SIGNOFF)/parasitics/slow.spef $(FIX_SIGNOFF)/parasitics/fast.spef
+$(BUILD)/11_fix.odb: $(FIX_SPEFS)

@@ -33,10 +33,11 @@ foreach net [$block getNets] {
 # (CLOCK_SPEFS, a folder with one SPEF a corner), read with the divider that
 # the file names, since a flat name can hold a slash.
 if {$routed} {
-  if {![info exists ::env(CLOCK_SPEFS)] || ![file exists $::env(CLOCK_SPEFS)/$corner.spef]} {
-    error "a routed database needs CLOCK_SPEFS with $corner.spef"
+  set view [regsub {^.*__(.*)\.lib$} $lib {\1}]
+  if {![info exists ::env(CLOCK_SPEFS)] || ![file exists $::env(CLOCK_SPEFS)/$view.spef]} {
+    error "a routed database needs CLOCK_SPEFS with $view.spef"
   }
-  set spef $::env(CLOCK_SPEFS)/$corner.spef
+  set spef $::env(CLOCK_SPEFS)/$view.spef
   sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
   read_spef $spef
   sta::set_path_divider /

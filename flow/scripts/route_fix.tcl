@@ -29,9 +29,10 @@ set_false_path -from [get_ports scan_en]
 # ---------------------------------------------------------------- parasitics
 # The layout is flat, so a slash can be part of a name: the SPEF then names
 # its own divider, which the reader must take for the file.
+# Each file is named after its corner's Liberty view.
 proc read_parasitics {} {
   foreach corner {slow fast} {
-    set spef $::env(FIX_PARASITICS)/$corner.spef
+    set spef $::env(FIX_PARASITICS)/$::env([string toupper $corner]_CORNER).spef
     set divider [lindex [exec grep -m1 DIVIDER $spef] 1]
     sta::set_path_divider $divider
     read_spef -corner $corner $spef
