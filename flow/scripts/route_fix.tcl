@@ -79,7 +79,7 @@ proc net_signatures {} {
 set before [net_signatures]
 set cells_before {}
 foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] 1
+  dict set cells_before [$inst getName] [[$inst getMaster] getName]
 }
 
 # ---------------------------------------------------------------- repair
@@ -128,10 +128,12 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
-# Only new and resized cells may move: every cell that was there before is
-# locked while they are legalized.
+# Only new and resized cells may move: every other cell is locked while
+# they are legalized.
 foreach inst [$block getInsts] {
-  if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
