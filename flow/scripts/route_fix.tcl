@@ -128,12 +128,14 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
-# Only new and resized cells may move: every other cell is locked while
-# they are legalized.
+# Only new and resized cells may move, and the tie cells, which need their
+# padding against a new neighbour: every other cell is locked while they
+# are legalized.
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $master
+      && $master ne "sky130_fd_sc_hd__conb_1" && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
