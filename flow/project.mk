@@ -8,7 +8,7 @@ CI_OUT         := build/ci
 UNIT_BENCHES   := tests/unit/fft/fft_unit.py tests/unit/magnitude/magnitude_unit.py \
                   tests/unit/resampler/run_resampler.py tests/unit/peak/run_peak.py
 
-.PHONY: test model-test case-check function early own-checks unit signoff signoff-run unit-map
+.PHONY: test model-test case-check function early own-checks unit signoff unit-map
 
 # ---------------------------------------------------------------- CI test
 # Every step runs, and the last line counts the steps that passed and failed.
@@ -49,28 +49,54 @@ unit:
 	$(MAKE) --no-print-directory -C tests/unit/control
 
 # ---------------------------------------------------------------- sign-off
-# From a clean checkout: every stage of both revisions to GDS and the views,
-# the whole command on each, then the project's own checks on the routed
-# designs. The verdicts are the last lines of the two sign-off logs.
+# From a clean checkout: every stage of the base revision to GDS and its
+# views; then the whole command on the base revision while the I/O revision
+# is built on it, and the whole command on that; then the project's own
+# checks on both routed designs. The verdicts are the last lines of the two
+# sign-off logs.
 ECO_CONFIG := signoff/kohat_acq_eco.toml
 
-signoff: views eco-views
-	$(MAKE) --no-print-directory signoff-run
+.PHONY: signoff-base signoff-eco signoff-checks
 
-signoff-run:
+signoff:
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory -j2 signoff-base signoff-eco
+	$(MAKE) --no-print-directory signoff-checks
+
+signoff-base: views
 	@mkdir -p $(BUILD)/logs
 	-signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) 2>&1 | tee $(BUILD)/logs/signoff.log
+
+signoff-eco: eco-views
+	@mkdir -p $(BUILD)/logs
 	-signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) 2>&1 | tee $(BUILD)/logs/signoff_eco.log
-	$(MAKE) --no-print-directory clock-report
+
+# Every check runs, and the last line counts those that passed and failed.
+SIGNOFF_CHECKS := clock-report clock-report-eco scan-shift-sim four-state-sim test-backend-checks \
+                  final-floorplan eco-floorplan
+
+signoff-checks:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_CHECKS); do \
+	  echo "==== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); \
+	  else failed=$$((failed+1)); echo "==== $$step FAILED"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	tail -1 $(BUILD)/logs/signoff.log; tail -1 $(BUILD)/logs/signoff_eco.log; \
+	test $$failed -eq 0 && tail -1 $(BUILD)/logs/signoff.log | grep -q "SIGNOFF PASS" \
+	  && tail -1 $(BUILD)/logs/signoff_eco.log | grep -q "SIGNOFF PASS"
+
+.PHONY: clock-report-eco final-floorplan eco-floorplan
+clock-report-eco:
 	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(ECO).odb CLOCK_REPORT=$(BUILD)/reports/clock_eco.rpt \
 	  CLOCK_SPEFS=build/signoff/$(DESIGN)_eco/parasitics
-	$(MAKE) --no-print-directory scan-shift-sim
-	$(MAKE) --no-print-directory four-state-sim
-	$(MAKE) --no-print-directory test-backend-checks
+
+final-floorplan:
 	CHECK_DATABASE=$(FINAL).odb $(OPENROAD) scripts/check_floorplan.tcl
+
+eco-floorplan:
 	CHECK_DATABASE=$(ECO).odb PIN_ORDER=$(ECO_PIN_ORDER) $(OPENROAD) scripts/check_floorplan.tcl
-	tail -1 $(BUILD)/logs/signoff.log | grep -q "SIGNOFF PASS"
-	tail -1 $(BUILD)/logs/signoff_eco.log | grep -q "SIGNOFF PASS"
 
 # ---------------------------------------------------------------- pictures
 # Placement picture with flops coloured by unit, of any database.
