@@ -65,11 +65,28 @@ set ::clock_tree_built 1
 read_sdc $out/${design}_model_$corner.sdc
 
 # ---------------------------------------------------------------- parasitics
+# Neither the extraction rules nor the kit's LEF hold the contacts'
+# resistance (ohms a cut), which the database takes from the kit's figures.
+foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.$rc.calibre
-write_spef $out/${design}_$corner.spef
-if {![file exists $out/${design}_$corner.spef]} {
+set spef $out/${design}_$corner.spef
+write_spef $spef
+if {![file exists $spef]} {
   error "no parasitics were extracted"
 }
+
+# The layout is flat, so a slash can be part of a name: the file then names
+# '|' as its divider, and is read back with it, so that the model is timed
+# with the routed wires.
+if {![catch {exec grep -m1 -E {^\*[0-9]+ [^ ]*[^\\ ]/} $spef}]} {
+  exec sed -i {0,/^\*DIVIDER \//s//*DIVIDER |/} $spef
+}
+sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+read_spef $spef
+sta::set_path_divider /
 
 # ---------------------------------------------------------------- timing model
 report_worst_slack -max
