@@ -18,7 +18,7 @@ gds   = "build/flow/final/kohat_acq.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["flow/constraints/func.sdc"]
+sdc  = ["flow/constraints/func.sdc", "flow/constraints/func_scan.sdc"]
 
 [[mode]]
 name = "shift"

@@ -20,7 +20,7 @@ gds   = "build/flow/eco/kohat_acq.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["flow/constraints/func.sdc"]
+sdc  = ["flow/constraints/func.sdc", "flow/constraints/func_scan.sdc"]
 vars = { sample_budget = "5.6", packet_in_budget = "6.25", packet_out_budget = "6.8" }
 
 [[mode]]

@@ -2,8 +2,8 @@
 # gds_picture.py : small picture of a routed GDS, for the run records
 # ============================================================================
 # Usage: gds_picture.py GDS PNG [WIDTH]
-# Draws the layout with the platform's layer colours, hierarchy expanded to
-# the macros' and cells' outlines and the signal metals, and writes a PNG.
+# Draws the metals, met1 to met5, with the platform's layer colours and the
+# hierarchy expanded, and writes a PNG.
 
 import os
 import sys
@@ -26,9 +26,17 @@ view.set_config("text-visible", "false")
 view.load_layout(gds, True)
 view.load_layer_props(properties)
 view.max_hier()
+metals = {(68, 20), (69, 20), (70, 20), (71, 20), (72, 20)}
+layout = view.cellview(0).layout()
+it = view.begin_layers()
+while not it.at_end():
+    node = it.current()
+    info = layout.get_info(node.layer_index()) if node.layer_index() >= 0 else None
+    node.visible = bool(info) and (info.layer, info.datatype) in metals
+    view.set_layer_properties(it, node)
+    it.next()
 view.zoom_fit()
 
-layout = view.cellview(0).layout()
 box = layout.top_cell().dbbox()
 height = max(1, int(width * box.height() / box.width()))
 view.save_image(png, width, height)

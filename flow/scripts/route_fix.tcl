@@ -5,7 +5,8 @@
 # folder): repair with the parasitics that the sign-off command extracted
 # from it (FIX_PARASITICS, one SPEF a corner), then the changed nets routed
 # again, written to FIX_TO. FIX_BUDGETS gives a revision's port budgets, and
-# FIX_CLOCK_PIN 1 buffers the clock pin, which only the base revision may.
+# FIX_CLOCK_PIN 1 buffers the clock pin, which only the base revision may,
+# and only in its first round.
 
 source flow/scripts/load.tcl
 
@@ -24,7 +25,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock met3-$::env(MAX_ROUTING_LAYER)
 
 # scan_en is a constant in both signed-off modes, so repair leaves it alone.
-set_false_path -from [get_ports scan_en]
+# The scan ports take the functional mode's budgets of the sign-off modes.
+proc constrain_repair {} {
+  set_false_path -from [get_ports scan_en]
+  uplevel #0 [list source $::env(SDC_FUNC_SCAN)]
+}
+constrain_repair
 
 # ---------------------------------------------------------------- parasitics
 # The layout is flat, so a slash can be part of a name: the SPEF then names
@@ -83,10 +89,14 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------- repair
-# The clock tree stays as built.
+# The clock tree stays as built: its buffers and gates, the cells that
+# drive clock nets. A repair buffer may be a clkbuf too, and stays free.
 foreach inst [$block getInsts] {
-  if {[regexp {__(clkbuf|dlclkp|sdlclkp)_} [[$inst getMaster] getName]]} {
-    set_dont_touch [get_cells [string map {\\ ""} [$inst getName]]]
+  if {![regexp {__(clkbuf|dlclkp|sdlclkp)_} [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set_dont_touch [get_cells [string map {\\ ""} [$inst getName]]]
+    }
   }
 }
 
@@ -120,7 +130,7 @@ if {$::env(FIX_CLOCK_PIN)} {
   # moved: the constraints are read again, and the parasitics after them,
   # since loads set after a SPEF are timed wrongly until it is read again.
   read_flow_sdc
-  set_false_path -from [get_ports scan_en]
+  constrain_repair
   read_parasitics
 }
 
