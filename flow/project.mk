@@ -53,7 +53,8 @@ unit:
 # views; then the whole command on the base revision while the I/O revision
 # is built on it, and the whole command on that; then the project's own
 # checks on both routed designs. The verdicts are the last lines of the two
-# sign-off logs.
+# sign-off logs. Each run writes its figures to runs/signoff.csv (--record),
+# which is committed with the run's record.
 ECO_CONFIG := signoff/kohat_acq_eco.toml
 
 .PHONY: signoff-base signoff-eco signoff-checks
@@ -65,11 +66,11 @@ signoff:
 
 signoff-base: views
 	@mkdir -p $(BUILD)/logs
-	-signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) 2>&1 | tee $(BUILD)/logs/signoff.log
+	-signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record 2>&1 | tee $(BUILD)/logs/signoff.log
 
 signoff-eco: eco-views
 	@mkdir -p $(BUILD)/logs
-	-signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) 2>&1 | tee $(BUILD)/logs/signoff_eco.log
+	-signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --record 2>&1 | tee $(BUILD)/logs/signoff_eco.log
 
 # Every check runs, and the last line counts those that passed and failed.
 SIGNOFF_CHECKS := clock-report clock-report-eco scan-shift-sim four-state-sim test-backend-checks \
