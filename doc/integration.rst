@@ -7,11 +7,13 @@ Kohat-ACQ integration notes
 
 ``kohat_acq`` is a hard block in sky130hd that finds the arrival time and
 Doppler scale of a preamble in a 200 kS/s sample stream. It holds ten
-OpenRAM SRAM macros and about 45,000 standard cells on a core of
-2,672.6 by 1,651.0 um, placed 20 um inside the die, so the die is
-2,713.1 by 1,694.6 um. This outline is the one that global routing needs
-on met1 to met4 and is not final until the block routes. The exact
-outline and pin positions are those of the LEF view. The block runs from one clock port and faces one neighbor, the
+OpenRAM SRAM macros and about 48,000 synthesized standard cells on a
+core of 2,672.60 by 1,729.92 um, placed 20 um inside the die, so the die
+is 2,713.08 by 1,773.44 um (run 010). This is the outline on which the
+block routes on met1 to met4; it is larger than the 45% utilization of the
+specification gives (section 8.5 of the Kohat-ACQ acquisition engine
+specification). The exact outline and pin positions are those of the LEF
+view. The block runs from one clock port and faces one neighbor, the
 front-end and packet fabric, on its north edge. Its function is given in
 the Kohat-ACQ acquisition engine specification, and its ports, packets
 and registers in the Kohat-ACQ interface and register map.
@@ -193,8 +195,8 @@ chip's IR budget must leave 3% to the block.
 9. Hand-off views
 =================
 
-``make views`` builds the views of both revisions from a clean checkout,
-as listed in the next table.
+``make views`` builds the base revision's views and ``make eco-views``
+the revision's, from a clean checkout, as listed in the next table.
 
 ===========  =================================================================
 View         Content

@@ -706,11 +706,28 @@ lay too far from their macros. Global routing on met1 to met4 beside three
 tiers of macros, which cover two thirds of the planned core, needs more
 band height and channel width than 45% utilization leaves. Runs 004 to 007
 raised the least band height to 200 um and widened the middle tier's
-channels to 150, 250 and 150 um, which gives a core of 2,672.6 by
-1,651.0 um (1.62:1), and run 007 lowered the placement density to 0.35.
-The full global route then leaves 382 of overflow, at 26.2%
-utilization. The utilization target, routability and the pin register
-distance stand open in ``signoff/pending``.
+channels to 150, 250 and 150 um, and run 007 lowered the placement density
+to 0.35. Run 009 held the SRAM pin registers at their pins. On 200 um
+bands the detailed route did not converge (41,300 violations, most of them
+met1 shorts), and run 010 raised the bands to 240 um, which routes in
+detail with no violation. The measured outline is given in the next
+table.
+
+=================================  =================  ===============================
+Figure                             At 45%             Measured (run 010)
+=================================  =================  ===============================
+Standard-cell area (synthesis)     0.384 mm2          0.384 mm2
+Core                               2,376 x 1,485 um   2,672.60 x 1,729.92 um
+Die (core 20 um inside)            2,416 x 1,525 um   2,713.08 x 1,773.44 um
+Aspect ratio                       1.6:1              1.545:1
+Utilization                        45%                19.2% at the floorplan, 23.8% placed
+=================================  =================  ===============================
+
+The column "At 45%" follows from the formula above with the measured
+synthesis area, A = 2.470 + 0.206 + 0.384 / 0.45 = 3.529 mm2, at 1.6:1. It
+is a computed outline that no run has routed; run 002's core at 43.4%
+did not route. The utilization target stands open in
+``signoff/pending``.
 
 9. Power
 ========

@@ -20,4 +20,5 @@ Run   Change                Stage       WNS ns   TNS ns    Hold ns  Overflow  DR
 007   density 0.35          global rte  +0.04    --        +0.10    382       --     --         007-spread-placement
 008   met1/met2 room        global rte  -0.35    -12.03    +0.06    0         --     --         008-routing-room
 009   pin registers, phase  global rte  -0.09    -0.12     +0.10    0         --     --         009-pin-registers
+010   bands 240, repair 1   sign-off    -1.467   -53.32    +0.083   0         1      500,636    010-first-signoff
 ====  ====================  ==========  =======  ========  =======  ========  =====  =========  =====================
