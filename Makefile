@@ -140,5 +140,6 @@ clean-flow:
 # ---------------------------------------------------------------- later stages and tests
 include flow/backend.mk
 include flow/fix.mk
+include flow/split.mk
 include flow/eco.mk
 include flow/project.mk

@@ -47,6 +47,21 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by placement after synthesis; the RTL ties scan_out low"
 
+# ---------------------------------------------------------------- scan ports in the functional mode
+
+# In the functional mode scan_en is 0, so no scan input is selected, and
+# each scan output follows its chain's last flop. flow/constraints/
+# func_scan.sdc times them like the packet links.
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 5.0]
+
 # ---------------------------------------------------------------- scan shift budgets
 
 # Scan shift runs at 50 ns; every data port gets a fifth of the period each
