@@ -24,8 +24,16 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 
 # ---------------------------------------------------------------- start state
 # Master and place of every cell, against which finish.tcl lists what the
-# revision touched.
+# revision touched. The fill goes first: remove_fillers takes only the
+# spacer cells, and the decap fill (121,473 cells) left no room to legalize
+# the repair's buffers (DPL-0036), so every cell that filler_placement made
+# is destroyed by its name.
 remove_fillers
+foreach inst [$block getInsts] {
+  if {[string match FILLER_* [$inst getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
 set file [open $eco/base_cells.txt w]
 foreach inst [$block getInsts] {
   puts $file [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
