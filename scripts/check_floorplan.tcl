@@ -136,7 +136,7 @@ proc register_behind {net} {
     if {![$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
     if {[[$inst getMaster] isSequential]} { return $inst }
-    if {[regexp {__(clk)?buf_[0-9]+$} [[$inst getMaster] getName]]} {
+    if {[regexp {__((clk)?buf_[0-9]+|dly[a-z0-9_]+)$} [[$inst getMaster] getName]]} {
       return [register_behind [[$inst findITerm A] getNet]]
     }
   }
@@ -232,9 +232,12 @@ if {$legal} {
 }
 
 # ---------------------------------------------------------------- utilization
+# Fill and decap cells, which the final stage puts in every free site, are
+# no part of it.
 set cell_area 0.0
 foreach cell $cells {
   set master [$cell getMaster]
+  if {[regexp {__(fill|decap)_} [$master getName]]} continue
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
 }
 set taken 0.0
@@ -318,8 +321,10 @@ foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
   incr wired
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
     if {$layer ne "NULL" && [$layer getRoutingLevel] > [$top_layer getRoutingLevel]} {
       lappend high "net [$net getName]"
       break
@@ -335,33 +340,73 @@ result routing_layers $layers_ok \
 # ---------------------------------------------------------------- scan
 # Every flop is a scan flop. Once stitched, the chains run from scan_in to
 # scan_out and differ in length by one flop at most.
+# The reset synchronizer's two flops stay plain, off the chains: the flop
+# whose D pin rst_n reaches through buffers, and the flop that its Q feeds.
+proc data_loads {net} {
+  set loads {}
+  set level [list $net]
+  for {set depth 0} {[llength $level] && $depth < 8} {incr depth} {
+    set next {}
+    foreach net $level {
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "D" && [[$inst getMaster] isSequential]} {
+          lappend loads $inst
+        } elseif {[regexp {__((clk)?buf_[0-9]+|dly[a-z0-9_]+)$} [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm X] getNet]
+        }
+      }
+    }
+    set level $next
+  }
+  return $loads
+}
+set synchronizer {}
+set reset_port [$block findBTerm rst_n]
+if {$reset_port ne "NULL"} {
+  foreach first [data_loads [$reset_port getNet]] {
+    lappend synchronizer $first
+    foreach second [data_loads [[$first findITerm Q] getNet]] {
+      lappend synchronizer $second
+    }
+  }
+}
 set plain {}
 set flops {}
 foreach cell $cells {
   set master [$cell getMaster]
   if {![$master isSequential] || [string match *clkp* [$master getName]]} continue
-  if {[$cell findITerm SCD] eq "NULL"} {
-    lappend plain [$cell getName]
-  } else {
+  if {[$cell findITerm SCD] ne "NULL"} {
     lappend flops $cell
+  } elseif {$cell ni $synchronizer} {
+    lappend plain [$cell getName]
   }
 }
+set kept [expr {[llength $synchronizer] ? ", [llength $synchronizer] reset synchronizer flops plain" : ""}]
 result scan_flops [expr {[llength $plain] == 0 && [llength $flops] > 0}] \
-  [expr {[llength $plain] ? "[llength $plain] plain flops, such as [lindex $plain 0]" : "[llength $flops] scan flops"}]
+  [expr {[llength $plain] ? "[llength $plain] plain flops, such as [lindex $plain 0]" : "[llength $flops] scan flops$kept"}]
 
-# The scan input of the flop that a net reaches, through buffers.
+# The scan input of the flop that a net reaches, through buffers. Repair
+# puts buffers on a flop's functional fanout too, so every buffer branch is
+# searched, nearest first, up to eight buffers deep.
 proc next_scan_input {net} {
-  for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
-    set buffer ""
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set pin [[$iterm getMTerm] getName]
-      set master [[$iterm getInst] getMaster]
-      if {$pin eq "SCD"} { return $iterm }
-      if {[string match *buf* [$master getName]]} { set buffer [$iterm getInst] }
+  set level [list $net]
+  for {set depth 0} {[llength $level] && $depth < 8} {incr depth} {
+    set next {}
+    foreach net $level {
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "SCD"} { return $iterm }
+        set inst [$iterm getInst]
+        if {[regexp {__((clk)?buf_[0-9]+|dly[a-z0-9_]+)$} [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm X] getNet]
+        }
+      }
     }
-    if {$buffer eq ""} { return "NULL" }
-    set net [[$buffer findITerm X] getNet]
+    set level $next
   }
   return "NULL"
 }

@@ -63,6 +63,30 @@ expect_failure scan_broken_chain '^FAIL scan shift' \
   scripts/scan_shift_sim.sh "$out/broken_chain.v" "$chains" "$out/scan_broken_chain"
 fi
 
+# ---------------------------------------------------------------- scan chains in the layout
+# The final database with one scan flop's scan input taken off its chain
+# and tied to the flop's own data net: the floorplan check must find a
+# chain cut short.
+if wanted scan; then
+cat > "$out/cut_chain.tcl" <<TCL
+read_db $build/final/$DESIGN.odb
+set block [ord::get_db_block]
+foreach inst [\$block getInsts] {
+  set scan_input [\$inst findITerm SCD]
+  if {\$scan_input eq "NULL"} continue
+  set data [[\$inst findITerm D] getNet]
+  \$scan_input disconnect
+  \$scan_input connect \$data
+  puts "cut at [\$inst getName]"
+  break
+}
+write_db $out/cut_chain.odb
+TCL
+openroad -exit -no_init "$out/cut_chain.tcl" > "$out/cut_chain_make.log" 2>&1
+expect_failure floorplan_cut_chain '^FAIL scan_chains' \
+  env CHECK_DATABASE="$out/cut_chain.odb" openroad -exit -no_init scripts/check_floorplan.tcl
+fi
+
 # ---------------------------------------------------------------- clock root
 # The tree's root buffers, behind the clock pin's buffer where there is
 # one, moved to the die's south-west corner.
