@@ -104,10 +104,13 @@ shift-mode SDC.
 
 The block has one clock port, ``clk``, on the south edge. It carries the
 80 MHz core clock (12.5 ns) in functional mode and the 20 MHz shift clock
-(50 ns) in scan shift. One clock tree with its root near the middle of
-the die serves every register and macro clock pin. The block gates the
-clocks of three of its units internally and has no generated clock and
-no clock output. Its insertion delay is given in the Liberty views.
+(50 ns) in scan shift. A clkbuf_16 15 um inside the pin drives one
+clock tree with its roots near the middle of the die, which serves every
+register and macro clock pin. The block gates the clocks of three of its
+units internally and has no generated clock and no clock output. Its
+insertion delay is given in the Liberty views; in run 011 the mean clock
+arrival at the registers was 3.62 ns at ss_100C_1v60 and the register
+skew 0.90 ns.
 
 
 5. Reset

@@ -12,7 +12,7 @@ valid/ready links.
 
 ![layout](runs/layout.png)
 
-The picture shows the routed base revision of @RUN@ (metals met1 to met5):
+The picture shows the routed base revision of run 011 (metals met1 to met5):
 three tiers of SRAM macros, the logic in the two bands between them, and
 the met4 and met5 supply straps.
 
@@ -20,15 +20,76 @@ the met4 and met5 supply straps.
 
 The table gives each target of the specification against the figure
 measured on the routed design, with the run that measured it (`runs/`).
-Figures of the base revision come from @RUN@, made by `make signoff` from
-a clean checkout on the flow of commit @COMMIT@; the I/O revision's are
-in the second table.
+Figures of the base revision come from run 011, made by `make signoff` from
+a clean checkout on the flow of commit 84ea4d4 (run 011 says which stages
+ran on which commit); the I/O revision's are in the second table.
 
-@TARGETS@
+| Target | Specification | Measured, base revision | Source |
+|---|---|---|---|
+| Core clock | 80 MHz at ss_100C_1v60 with 5% OCV, hold also at ff_n40C_1v95 | setup +0.064 ns, hold +0.096 ns, in both modes at all three corners | run 011, slack |
+| All sign-off checks | SIGNOFF PASS | not signed off: SIGNOFF FAIL, in which 9 checks passed, 17 failed only on pending rows that the run cleared (removed since), and electrical, clocks, rtl and drc stay open; 4 do not apply | run 011 |
+| Throughput | a block within 102,400 cycles | 91,071 cycles (FIGURE block_cycles), also on the final netlist | run 011, bench, gatesim |
+| Cells | about 37,000 (bar 74,000) | 47,944 synthesized, 62,613 placed with taps, diodes and repair | run 011, size |
+| Scan | eight chains, 20 MHz shift | eight chains, five of 798 and three of 797 flops; the shift simulation of the final netlist passes | run 011, own checks |
+| Clock gating | resampler, FFT and peak engine | three sdlclkp gates, SCE on scan_en | RTL |
+| Clock tree | one tree, root near the die centre | insertion 3.62 ns mean at ss_100C_1v60, register skew 0.90 ns; one port register 0.62 ns early (bar 0.5) | run 011, clocks |
+| Uncertainty | setup 375 ps, hold 50 ps | in both modes' SDC; the sdc check passes | run 011, sdc |
+| Port budgets | 4.4 ns sample, 5.0 ns packet links | in the SDC through at_mean_arrival; met | run 011, sdc, slack |
+| Rectangle | about 1.6:1 | die 2,713.08 x 1,773.44 um, core 2,672.60 x 1,729.92 um, 1.545:1 | run 011 |
+| Utilization | 45% of the area macros and halos leave | 19.2% at the floorplan, 23.8% placed, 26.9% final without fill: open | runs 002, 004 to 011 |
+| Signal layers | met1 to met4, met5 for the grid | met1 to met4, 3.37 m of wire, no router violation, no antenna violation | run 011, routing, antenna |
+| Electrical | the SDC's 1 ns slew and Liberty's limits | 11 pins over the slew limit at ss_100C_1v60 (worst 1.82 ns), one over its capacitance limit: open | run 011, electrical |
+| Static IR drop | within 3% per rail, SRAMs at 8 mW | 1.1 mV, 0.06%, with the grid fed over all its top straps | run 011, ir |
+| Power | reported | 157.5 mW on the workload, 119.0 mW of it in the SRAMs | run 011, power |
+| DRC and LVS | clean | LVS clean (SRAMs as black boxes); one npc.2 fault: open | run 011, drc, lvs |
+| Coverage | 90% of lines and branches | 98.8% and 98.0% | run 011, coverage |
+| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30 (2 equivalent), 18 of 20 | run 011, mutants |
+
+The I/O revision moves the 34 packet-out pins into the reserved slots at
+the west end of the north edge and meets the revision's budgets (5.6 ns
+sample, 6.25 ns packet in, 6.8 ns packet out) on the frozen base:
+
+| Target | Revision's bar | Measured, I/O revision | Source |
+|---|---|---|---|
+| Pin order | packet out in the 34 reserved slots (`flow/pins/eco.pins`) | 34 pins moved, 95 port cells with them (33 registers, bound 40); the floorplan check passes the order | run 011 |
+| Frozen base | ports, clock tree, logic and outline kept | the frozen check passes; 141 cells touched (7 added, 40 resized, 94 moved), bound 800 | run 011, frozen |
+| Port budgets | 5.6 ns sample, 6.25 ns packet in, 6.8 ns packet out | met: setup +0.065 ns, hold +0.096 ns | run 011, slack, sdc |
+| All sign-off checks | SIGNOFF PASS | not signed off: SIGNOFF FAIL, 26 checks pass; electrical (10 pins over the slew limit), clocks, rtl and drc, as in the base, are open | run 011 |
 
 ## Status
 
-@STATUS@
+The design is not signed off. Both revisions are routed to GDS with no
+router or antenna violation, and `make signoff` ran from a clean checkout
+to a verdict on each (run 011). Setup and hold are met at every corner in
+both modes of both revisions. Four items stay open in each, with their
+figures in `signoff/pending`: 10 to 11 pins over the slew limit, one
+clock pin early and slow, 104 registers whose next states differ from the
+RTL in the resampler's partial products, and one npc.2 fault.
+
+The flow runs: synthesis, scan insertion, floorplan (three tiers of SRAMs
+with 240 um logic bands), power grid, placement with the SRAM pin
+registers held at their pins, scan stitching by placement, the clock tree,
+global route with repair and antenna diodes, detailed route, then three
+repair rounds on the sign-off command's own extraction of the routed
+database (`flow/scripts/route_fix.tcl` and `route_split.tcl`), each
+followed by a detailed route of the changed nets, then fill, GDS and views.
+The I/O revision is made by script on the final base database
+(`flow/scripts/eco.tcl`): pins and port cells move, their nets are routed
+again, and one repair round on the command's extraction follows.
+
+The utilization target (45%) is not met: the block routes on met1 to met4
+only with 240 um logic bands, at 19.2% of the area that macros and halos
+leave (specification section 8.5 gives the outline that 45% would give).
+
+The project's own checks ran in run 011 on both routed designs: the scan
+shift simulation through all eight chains, the four-state simulation, the
+clock report (skew and insertion at both corners, roots within the middle
+ninth of the die) and the bad inputs of each passed. The floorplan and scan
+check crashed on the routed databases there; it was fixed after the run
+and then passed on the same two databases, run on its own, but for the
+utilization target (run 011's record). CI runs the flow through global
+placement only; the checks that need a routed design run in
+`make signoff`.
 
 ## RTL freeze
 
@@ -51,7 +112,27 @@ Open items are listed in `signoff/pending` with their figures; those that
 the command does not measure stand under keys without a colon. Besides
 them:
 
-@WEAKNESSES@
+- The repair rounds size their new buffers without parasitics (EST-0027);
+  each round's extraction catches the worst of them, but some weak
+  repeaters remain (wire17972 in the I/O revision, 139 fF at 2.5 ns).
+- `route_split.tcl` wraps `repair_design` and then sources
+  `route_fix.tcl`, so that the first two rounds and their build stamps stay
+  as they ran; the two scripts are meant to become one with a switch.
+- At scales well above 1 an arrival within about half a lag of a block
+  boundary can be reported by two consecutive blocks
+  (`doc/design_review.rst`, case A).
+- Two mutants survive in control logic: the decoder's input skid buffer
+  count without reset, which the four-cycle minimum reset drains, and a
+  clock-gate enable term that only wastes power.
+- The SRAMs have a typical-only Liberty view, used at every corner with a
+  10% derate, so every SRAM timing figure is an estimate, and their power
+  is only what that view and the configuration state.
+- The IR-drop figure is taken with the grid fed over all its top straps,
+  the command's default; the top level's real feed points are not known
+  here, so it is a lower bound.
+- The hand-off timing models come from OpenROAD's write_timing_model on
+  OpenRCX extraction with the kit's contact resistances; they have not
+  been checked against a top-level run.
 
 ## Layout of the repository
 
