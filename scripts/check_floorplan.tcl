@@ -340,9 +340,10 @@ result routing_layers $layers_ok \
 # ---------------------------------------------------------------- scan
 # Every flop is a scan flop. Once stitched, the chains run from scan_in to
 # scan_out and differ in length by one flop at most.
-# The reset synchronizer's two flops stay plain, off the chains: the flop
-# whose D pin rst_n reaches through buffers, and the flop that its Q feeds.
-proc data_loads {net} {
+# The input pins that a net reaches, directly or through buffers and delay
+# cells, nearest first, up to eight cells deep. Repair puts buffers on a
+# flop's functional fanout too, so every branch is followed.
+proc buffered_loads {net} {
   set loads {}
   set level [list $net]
   for {set depth 0} {[llength $level] && $depth < 8} {incr depth} {
@@ -351,10 +352,9 @@ proc data_loads {net} {
       if {$net eq "NULL"} continue
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
+        lappend loads $iterm
         set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "D" && [[$inst getMaster] isSequential]} {
-          lappend loads $inst
-        } elseif {[regexp {__((clk)?buf_[0-9]+|dly[a-z0-9_]+)$} [[$inst getMaster] getName]]} {
+        if {[regexp {__((clk)?buf_[0-9]+|dly[a-z0-9_]+)$} [[$inst getMaster] getName]]} {
           lappend next [[$inst findITerm X] getNet]
         }
       }
@@ -362,6 +362,19 @@ proc data_loads {net} {
     set level $next
   }
   return $loads
+}
+
+# The reset synchronizer's two flops stay plain, off the chains: the flop
+# whose D pin rst_n reaches, and the flop that its Q feeds.
+proc data_loads {net} {
+  set flops {}
+  foreach iterm [buffered_loads $net] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "D" && [[$inst getMaster] isSequential]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
 }
 set synchronizer {}
 set reset_port [$block findBTerm rst_n]
@@ -388,25 +401,10 @@ set kept [expr {[llength $synchronizer] ? ", [llength $synchronizer] reset synch
 result scan_flops [expr {[llength $plain] == 0 && [llength $flops] > 0}] \
   [expr {[llength $plain] ? "[llength $plain] plain flops, such as [lindex $plain 0]" : "[llength $flops] scan flops$kept"}]
 
-# The scan input of the flop that a net reaches, through buffers. Repair
-# puts buffers on a flop's functional fanout too, so every buffer branch is
-# searched, nearest first, up to eight buffers deep.
+# The scan input of the flop that a net reaches.
 proc next_scan_input {net} {
-  set level [list $net]
-  for {set depth 0} {[llength $level] && $depth < 8} {incr depth} {
-    set next {}
-    foreach net $level {
-      if {$net eq "NULL"} continue
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        if {[[$iterm getMTerm] getName] eq "SCD"} { return $iterm }
-        set inst [$iterm getInst]
-        if {[regexp {__((clk)?buf_[0-9]+|dly[a-z0-9_]+)$} [[$inst getMaster] getName]]} {
-          lappend next [[$inst findITerm X] getNet]
-        }
-      }
-    }
-    set level $next
+  foreach iterm [buffered_loads $net] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} { return $iterm }
   }
   return "NULL"
 }
