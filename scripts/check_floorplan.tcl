@@ -388,16 +388,19 @@ if {$reset_port ne "NULL"} {
 }
 set plain {}
 set flops {}
+set kept 0
 foreach cell $cells {
   set master [$cell getMaster]
   if {![$master isSequential] || [string match *clkp* [$master getName]]} continue
   if {[$cell findITerm SCD] ne "NULL"} {
     lappend flops $cell
-  } elseif {$cell ni $synchronizer} {
+  } elseif {$cell in $synchronizer} {
+    incr kept
+  } else {
     lappend plain [$cell getName]
   }
 }
-set kept [expr {[llength $synchronizer] ? ", [llength $synchronizer] reset synchronizer flops plain" : ""}]
+set kept [expr {$kept ? ", $kept reset synchronizer flops plain" : ""}]
 result scan_flops [expr {[llength $plain] == 0 && [llength $flops] > 0}] \
   [expr {[llength $plain] ? "[llength $plain] plain flops, such as [lindex $plain 0]" : "[llength $flops] scan flops$kept"}]
 
