@@ -118,6 +118,8 @@ them:
 - `route_split.tcl` wraps `repair_design` and then sources
   `route_fix.tcl`, so that the first two rounds and their build stamps stay
   as they ran; the two scripts are meant to become one with a switch.
+  `eco.tcl` repeats `route_fix.tcl`'s detailed-route and antenna loop for
+  the same reason.
 - At scales well above 1 an arrival within about half a lag of a block
   boundary can be reported by two consecutive blocks
   (`doc/design_review.rst`, case A).
