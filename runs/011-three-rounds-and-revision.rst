@@ -137,6 +137,20 @@ databases:
 The last line is a new bad input: the final database with one scan input
 taken off its chain.
 
+With the landed pending rows
+============================
+
+The whole command ran again on run 011's two final databases, with the
+pending rows of the commit that lands this record and the figures of
+`runs/signoff.csv`:
+
+::
+
+   SIGNOFF OPEN kohat_acq (not signed off): 26 passed; open: rtl, drc, clocks, electrical;
+      not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF OPEN kohat_acq_eco (not signed off): 27 passed; open: rtl, drc, clocks, electrical;
+      not applicable: rebuilt, levels, faults
+
 Diagnosis and next steps
 ========================
 

@@ -27,7 +27,7 @@ ran on which commit); the I/O revision's are in the second table.
 | Target | Specification | Measured, base revision | Source |
 |---|---|---|---|
 | Core clock | 80 MHz at ss_100C_1v60 with 5% OCV, hold also at ff_n40C_1v95 | setup +0.064 ns, hold +0.096 ns, in both modes at all three corners | run 011, slack |
-| All sign-off checks | SIGNOFF PASS | not signed off: SIGNOFF FAIL, in which 9 checks passed, 17 failed only on pending rows that the run cleared (removed since), and electrical, clocks, rtl and drc stay open; 4 do not apply | run 011 |
+| All sign-off checks | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 26 checks pass, electrical, clocks, rtl and drc stay open, 4 do not apply (a second whole run on run 011's database with the landed pending rows; run 011 itself said FAIL only because it still listed rows that it cleared) | run 011 |
 | Throughput | a block within 102,400 cycles | 91,071 cycles (FIGURE block_cycles), also on the final netlist | run 011, bench, gatesim |
 | Cells | about 37,000 (bar 74,000) | 47,944 synthesized, 62,613 placed with taps, diodes and repair | run 011, size |
 | Scan | eight chains, 20 MHz shift | eight chains, five of 798 and three of 797 flops; the shift simulation of the final netlist passes | run 011, own checks |
@@ -54,7 +54,7 @@ sample, 6.25 ns packet in, 6.8 ns packet out) on the frozen base:
 | Pin order | packet out in the 34 reserved slots (`flow/pins/eco.pins`) | 34 pins moved, 95 port cells with them (33 registers, bound 40); the floorplan check passes the order | run 011 |
 | Frozen base | ports, clock tree, logic and outline kept | the frozen check passes; 141 cells touched (7 added, 40 resized, 94 moved), bound 800 | run 011, frozen |
 | Port budgets | 5.6 ns sample, 6.25 ns packet in, 6.8 ns packet out | met: setup +0.065 ns, hold +0.096 ns | run 011, slack, sdc |
-| All sign-off checks | SIGNOFF PASS | not signed off: SIGNOFF FAIL, 26 checks pass; electrical (10 pins over the slew limit), clocks, rtl and drc, as in the base, are open | run 011 |
+| All sign-off checks | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 27 checks pass; electrical (10 pins over the slew limit), clocks, rtl and drc, as in the base, are open | run 011 |
 
 ## Status
 
