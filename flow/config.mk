@@ -98,12 +98,21 @@ export MIN_ROUTING_LAYER = met1
 # 94 of overflow where the FFT pocket, the resampler and ring1 meet (run
 # 009). met1 at 0.20 routed globally but loaded met1 with 43% of the wire,
 # which the detailed route could not clear; 0.45 keeps met1 for cell pins
-# and routes on 240 um bands with no overflow (run 010).
-export ROUTE_ADJUSTMENT = met1 0.45 met2 0.25 met3 0.0 met4 0.0
+# and routes on 240 um bands with no overflow (run 010). With the edge strips
+# closed (below), 0.45 left 92 of overflow at the working banks' inner edges,
+# since the long nets of the bands that took the strips had to stay in them;
+# 0.40 routed with none and with a fifth less detour than the open strips
+# (461,455 against 488,669 units of demand on run 014's tree).
+export ROUTE_ADJUSTMENT = met1 0.40 met2 0.25 met3 0.0 met4 0.0
+# A macro this close to a die edge closes the strip between them to routing,
+# but for a lane of one routing cell along the macro (groute.tcl).
+export EDGE_STRIP       = 30
+export EDGE_LANE        = $(GCELL_PITCH)
 export SLEW_MARGIN      = 20
 export CAP_MARGIN       = 20
 export REPAIR_TIMING   ?= 1
 export GROUTE_ITERATIONS ?= 5
+export GROUTE_CONGESTION_ITERATIONS ?= 50
 
 # ---------------------------------------------------------------- reports
 export REPORT_PATHS     = 20

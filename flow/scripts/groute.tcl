@@ -39,10 +39,64 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# ---------------------------------------------------------------- edge strips
+# The strip between the die edge and a macro that stands against it holds
+# no cell, so a repeater can't be placed along a wire there. In run 014,
+# global routing sent long nets of the bands along those strips (under the
+# south tier, over the north tier and west of replica), repair_design put
+# its repeaters on the routes, over the macros, and legalization moved 67
+# of them 50 to 440 um away: those nets kept a millimetre or more of
+# unbuffered wire and made most of the slew misses on the routed database.
+# Each strip, over the macro's span, is closed to routing on every signal
+# layer except a lane of EDGE_LANE along the macro: two to six pins of each
+# macro's unused port face the strips and are reached along it. Closed
+# completely, the strips left those pins unreachable (948 of overflow);
+# global routing's region adjustments gave met2 to met4 twenty times their
+# capacity instead of less, so obstructions serve.
+proc obstruct_edge_strips {} {
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set die   [$block getDieArea]
+  set dbu   [$block getDefUnits]
+  set reach [expr {round($::env(EDGE_STRIP) * $dbu)}]
+  set lane  [expr {round($::env(EDGE_LANE) * $dbu)}]
+  set strips 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set b [$inst getBBox]
+    set boxes {}
+    if {[$b yMin] - [$die yMin] <= $reach} { lappend boxes [list [$b xMin] [$die yMin] [$b xMax] [expr {[$b yMin] - $lane}]] }
+    if {[$die yMax] - [$b yMax] <= $reach} { lappend boxes [list [$b xMin] [expr {[$b yMax] + $lane}] [$b xMax] [$die yMax]] }
+    if {[$b xMin] - [$die xMin] <= $reach} { lappend boxes [list [$die xMin] [$b yMin] [expr {[$b xMin] - $lane}] [$b yMax]] }
+    if {[$die xMax] - [$b xMax] <= $reach} { lappend boxes [list [expr {[$b xMax] + $lane}] [$b yMin] [$die xMax] [$b yMax]] }
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x1 <= $x0 || $y1 <= $y0} continue
+      foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {SIGNAL CLOCK}} continue
+        foreach bpin [$bterm getBPins] {
+          set p [$bpin getBBox]
+          if {[$p xMin] < $x1 && [$p xMax] > $x0 && [$p yMin] < $y1 && [$p yMax] > $y0} {
+            error "edge strip of [$inst getName] covers pin [$bterm getName]"
+          }
+        }
+      }
+      foreach layer {met1 met2 met3 met4} {
+        odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
+      }
+      puts [format "edge strip of %s closed: %.1f %.1f %.1f %.1f" [$inst getName] \
+              {*}[lmap v $box {expr {$v / double($dbu)}}]]
+      incr strips
+    }
+  }
+  puts "$strips edge strips closed to routing"
+}
+obstruct_edge_strips
+
 # ---------------------------------------------------------------- route
 # global_route stops with an error while any overflow is left.
 pin_access
-global_route -congestion_iterations 50 -verbose \
+global_route -congestion_iterations $::env(GROUTE_CONGESTION_ITERATIONS) -verbose \
   -congestion_report_file $build/reports/congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -57,7 +111,13 @@ report_checks -path_delay min -group_path_count 10 -format end
 # which stops on any overflow it cannot remove.
 proc legalize_and_route {} {
   global_route -start_incremental
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
   detailed_placement -max_displacement {700 500}
+  report_far_moves $before
   if {[catch {global_route -end_incremental} message]} {
     if {![string match *GRT-0116* $message]} { error $message }
     puts "incremental route: $message, routing every net again"
@@ -65,6 +125,25 @@ proc legalize_and_route {} {
       -congestion_report_file $::build/reports/congestion_repair.rpt
   }
   estimate_parasitics -global_routing
+}
+
+# A cell that legalization moves far from where repair put it leaves its
+# wires unbuffered over that distance: the count and the worst are logged.
+proc report_far_moves {before} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set far 0
+  set worst 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    lassign [dict get $before $name] x0 y0
+    lassign [$inst getLocation] x1 y1
+    set move [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    if {$move > 50} { incr far }
+    set worst [expr {max($worst, $move)}]
+  }
+  puts [format "legalization: %d cells moved over 50 um, worst %.1f um" $far $worst]
 }
 
 # repair_design legalizes its own repeaters and stops on those that land over
