@@ -170,6 +170,24 @@ check_placement -verbose
 check_antennas -report_file $build/reports/groute_antennas.rpt
 global_connect
 
+# ---------------------------------------------------------------- diode load
+# The diodes load long nets: on run 014's tree, with the edge strips
+# closed, 648 pins stood over the slew limit after them (worst 2.24 ns on a
+# net with eleven diodes) and setup at ss fell to -0.30 ns. repair_design
+# takes those nets on the routes as they stand, so that the routed
+# database starts its repair rounds with few misses; diodes that the new
+# repeaters leave short are the detailed route's antenna rounds' to mend.
+if {[catch {repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)} message]} {
+  if {![string match *DPL-0036* $message]} { error $message }
+  puts "repair_design: $message"
+  detailed_placement -max_displacement {1000 600}
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+}
+legalize_and_route
+check_placement -verbose
+check_antennas -report_file $build/reports/groute_antennas_repaired.rpt
+global_connect
+
 # ---------------------------------------------------------------- report
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
