@@ -177,6 +177,9 @@ global_connect
 # takes those nets on the routes as they stand, so that the routed
 # database starts its repair rounds with few misses; diodes that the new
 # repeaters leave short are the detailed route's antenna rounds' to mend.
+# The diodes changed the routes, so the parasitics are estimated again
+# first (repair_design stops on EST-0104 otherwise).
+estimate_parasitics -global_routing
 if {[catch {repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)} message]} {
   if {![string match *DPL-0036* $message]} { error $message }
   puts "repair_design: $message"
