@@ -165,30 +165,14 @@ check_placement -verbose
 # ---------------------------------------------------------------- antennas
 # Diodes come last, on the final routes. The SRAM input pins' small gate
 # area makes most of them; their load is repaired on the routed database.
+# A repair_design after them, on the routes as they stand, stopped on
+# EST-0104 (inconsistent parasitics state) even with the parasitics
+# estimated again (run 015's first and second starts), so the slew misses
+# that they leave (648 pins on run 014's tree, most of them diode pins on
+# about sixty long nets) go to the repair stage.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $build/reports/groute_antennas.rpt
-global_connect
-
-# ---------------------------------------------------------------- diode load
-# The diodes load long nets: on run 014's tree, with the edge strips
-# closed, 648 pins stood over the slew limit after them (worst 2.24 ns on a
-# net with eleven diodes) and setup at ss fell to -0.30 ns. repair_design
-# takes those nets on the routes as they stand, so that the routed
-# database starts its repair rounds with few misses; diodes that the new
-# repeaters leave short are the detailed route's antenna rounds' to mend.
-# The diodes changed the routes, so the parasitics are estimated again
-# first (repair_design stops on EST-0104 otherwise).
-estimate_parasitics -global_routing
-if {[catch {repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)} message]} {
-  if {![string match *DPL-0036* $message]} { error $message }
-  puts "repair_design: $message"
-  detailed_placement -max_displacement {1000 600}
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-}
-legalize_and_route
-check_placement -verbose
-check_antennas -report_file $build/reports/groute_antennas_repaired.rpt
 global_connect
 
 # ---------------------------------------------------------------- report
