@@ -8,7 +8,11 @@
 export FIX_FROM      ?= 10_route
 export FIX_TO        ?= 11_fix
 export FIX_CLOCK_PIN ?= 1
-export FIX_ROUNDS    ?= 4
+# Six rounds at most: with the edge strips closed, the rounds on run 014's
+# tree started from 463, 209, 28 and 7 pins over their limits (the fourth
+# at worst 1.08 ns of slew), with setup met from the third round on, so
+# four rounds could end with misses that a fifth would take.
+export FIX_ROUNDS    ?= 6
 export FINISH_FROM   ?= 11_fix
 export FINISH_TO     ?= final/$(DESIGN)
 export SDC_FUNC_SCAN  = flow/constraints/func_scan.sdc

@@ -85,7 +85,7 @@ a branch net gets a leaf buffer of its own), global route with repair on
 wire parasitics fitted to the sign-off extraction (`flow/scripts/rc.tcl`,
 fitted by `fit_rc.py` to run 011's SPEFs) and antenna diodes, detailed
 route, and one post-route repair stage (`flow/scripts/route_fix.tcl`). That
-stage runs up to four rounds, each timed on a fresh extraction of the
+stage runs up to six rounds, each timed on a fresh extraction of the
 routed database in sessions of its own (`extract.tcl`, whose SPEF of run
 011's final database was byte for byte the command's own), and routes the
 changed nets again after each round. Fill, GDS and the hand-off views
@@ -132,7 +132,7 @@ Open items are listed in `signoff/pending` with their figures; those that
 the command does not measure stand under keys without a colon. Besides
 them:
 
-- The repair stage's rounds stop at four; a round can make setup worse
+- The repair stage's rounds stop at six; a round can make setup worse
   before the next one mends it (on run 011's database the first round took
   setup from -0.96 to -5.43 ns when it also split long nets).
 - At scales well above 1 an arrival within about half a lag of a block
