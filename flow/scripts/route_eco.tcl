@@ -55,7 +55,7 @@ proc reroute_changed {before tag} {
   detailed_route -output_drc $drc -droute_end_iter $::route_iterations -verbose 1
   set rounds 0
   while {[check_antennas] > 0 && $rounds < 3} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+    repair_antennas_held
     detailed_route -output_drc $drc -droute_end_iter $::route_iterations -verbose 1
     incr rounds
   }
@@ -65,6 +65,25 @@ proc reroute_changed {before tag} {
   if {$violations > 0 || $antenna_nets > 0} {
     write_db $::build/${tag}_failed.odb
     error "$tag: the route leaves $violations violations and $antenna_nets antenna nets"
+  }
+}
+
+# A diode may go on a net that the change holds from the resizer: the I/O
+# revision holds every clock net, and when a moved port register's leaf was
+# routed again in run 015, a diode for it stopped the revision on ODB-0373
+# (an iterm connected to a dont_touch net). The hold is lifted for the
+# repair alone; a diode is no clock buffer or gate.
+proc repair_antennas_held {} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend held $net
+    }
+  }
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+  foreach net $held {
+    $net setDoNotTouch 1
   }
 }
 
