@@ -12,7 +12,7 @@ valid/ready links.
 
 ![layout](runs/layout.png)
 
-The picture shows the routed base revision of run 011 (metals met1 to met5):
+The picture shows the routed base revision of run 015 (metals met1 to met5):
 three tiers of SRAM macros, the logic in the two bands between them, and
 the met4 and met5 supply straps.
 
@@ -20,34 +20,38 @@ the met4 and met5 supply straps.
 
 The table gives each target of the specification against the figure
 measured on the routed design, with the run that measured it (`runs/`).
-These figures come from run 011, on the flow and RTL of commit 84ea4d4;
-the fixes since then are not in them, because run 014, the closing run on
-them, stopped in its first repair round (see Status).
+The base revision's figures come from run 015 (`runs/015-closing-run.rst`),
+`make signoff` in a clean clone with an empty build folder on commit
+696e5b0, whose checkout moved forward while it ran to e656b8f; every stage
+of the base ran on the files that commit holds (the record says how).
 
 | Target | Specification | Measured, base revision | Source |
 |---|---|---|---|
-| Core clock | 80 MHz at ss_100C_1v60 with 5% OCV, hold also at ff_n40C_1v95 | setup +0.064 ns, hold +0.096 ns, in both modes at all three corners | run 011, slack |
-| All sign-off checks | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 26 checks pass, electrical, clocks, rtl and drc stay open, 4 do not apply (a second whole run on run 011's database with the landed pending rows; run 011 itself said FAIL only because it still listed rows that it cleared) | run 011 |
-| Throughput | a block within 102,400 cycles | 91,071 cycles (FIGURE block_cycles), also on the final netlist | run 011, bench, gatesim |
-| Cells | about 37,000 (bar 74,000) | 47,944 synthesized, 62,613 placed with taps, diodes and repair | run 011, size |
-| Scan | eight chains, 20 MHz shift | eight chains, five of 798 and three of 797 flops; the shift simulation of the final netlist passes | run 011, own checks |
+| Core clock | 80 MHz at ss_100C_1v60 with 5% OCV, hold also at ff_n40C_1v95 | setup +0.420 ns, hold +0.101 ns, in both modes at all three corners | run 015, slack |
+| All sign-off checks | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 27 groups pass, clocks and goals open (a second sign-off run on the same database with the landed pending rows; the first said FAIL only because it still listed the electrical rows, which passed, and not yet the clocks row) | run 015 |
+| Throughput | a block within 102,400 cycles | 91,071 cycles (FIGURE block_cycles), also on the final netlist | run 015, bench, gatesim |
+| Cells | about 37,000 (bar 74,000) | 47,899 synthesized; 497,810 um2 of cells at the end | run 015, size |
+| Scan | eight chains, 20 MHz shift | eight chains, one of 798 and seven of 797 flops, stitched by placement; the shift simulation of the final netlist was not run in run 015 | run 015, own checks |
 | Clock gating | resampler, FFT and peak engine | three sdlclkp gates, SCE on scan_en | RTL |
-| Clock tree | one tree, root near the die centre | insertion 3.62 ns mean at ss_100C_1v60, register skew 0.90 ns; one port register 0.62 ns early (bar 0.5) | run 011, clocks |
-| Uncertainty | setup 375 ps, hold 50 ps | in both modes' SDC; the sdc check passes | run 011, sdc |
-| Port budgets | 4.4 ns sample, 5.0 ns packet links | in the SDC through at_mean_arrival; met | run 011, sdc, slack |
-| Rectangle | about 1.6:1 | die 2,713.08 x 1,773.44 um, core 2,672.60 x 1,729.92 um, 1.545:1 | run 011 |
-| Utilization | 45% of the area macros and halos leave | 19.2% at the floorplan, 23.8% placed, 26.9% final without fill: open | runs 002, 004 to 011 |
-| Signal layers | met1 to met4, met5 for the grid | met1 to met4, 3.37 m of wire, no router violation, no antenna violation | run 011, routing, antenna |
-| Electrical | the SDC's 1 ns slew and Liberty's limits | 11 pins over the slew limit at ss_100C_1v60 (worst 1.82 ns), one over its capacitance limit: open | run 011, electrical |
-| Static IR drop | within 3% per rail, SRAMs at 8 mW | 1.1 mV, 0.06%, with the grid fed over all its top straps | run 011, ir |
-| Power | reported | 157.5 mW on the workload, 119.0 mW of it in the SRAMs | run 011, power |
-| DRC and LVS | clean | LVS clean (SRAMs as black boxes); one npc.2 fault: open | run 011, drc, lvs |
-| Coverage | 90% of lines and branches | 98.8% and 98.0% | run 011, coverage |
-| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30 (2 equivalent), 18 of 20 | run 011, mutants |
+| Clock tree | one tree, root near the die centre | insertion 3.649 ns mean for the registers at ss_100C_1v60 (2.058 at tt, 1.358 at ff), register skew 0.835 ns at ss; two clock pins at tt_025C_1v80 at 157 ps of slew against 150: open | run 015, clocks |
+| Uncertainty | setup 375 ps, hold 50 ps | in both modes' SDC; the sdc check passes | run 015, sdc |
+| Port budgets | 4.4 ns sample, 5.0 ns packet links | in the SDC through at_mean_arrival; met | run 015, sdc, slack |
+| Rectangle | about 1.6:1 | die 2,713.08 x 1,773.44 um, core 2,672.60 x 1,729.92 um, 1.545:1 | run 015 |
+| Utilization | 45% of the area macros and halos leave | 19.1% at the floorplan: open | runs 002, 004 to 015 |
+| Signal layers | met1 to met4, met5 for the grid | met1 to met4, 3.29 m of wire, no router violation, no antenna violation | run 015, routing, antenna |
+| Electrical | the SDC's 1 ns slew and Liberty's limits | no pin over its limit at the three corners | run 015, electrical |
+| Static IR drop | within 3% per rail, SRAMs at 8 mW | 1.03 mV on VPWR and 1.10 mV on VGND, 0.06%, with the grid fed over all its top straps | run 015, ir |
+| Power | reported | 157.4 mW on the workload | run 015, power |
+| DRC and LVS | clean | clean (SRAMs as black boxes; density not checked) | run 015, drc, lvs |
+| Coverage | 90% of lines and branches | the coverage group passes (3 of 3 items) | run 015, coverage |
+| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30 caught (2 more equivalent), 18 of 20 in control logic | run 015, mutants |
 
 The I/O revision moves the 34 packet-out pins into the reserved slots at
-the west end of the north edge and meets the revision's budgets (5.6 ns
-sample, 6.25 ns packet in, 6.8 ns packet out) on the frozen base:
+the west end of the north edge, with the revision's budgets (5.6 ns
+sample, 6.25 ns packet in, 6.8 ns packet out), on the frozen base. Its
+figures below are still run 011's, on the base of that run: in run 015 the
+revision's script first stopped on an antenna diode due on a held clock
+net, and its second make was still running when this commit was made.
 
 | Target | Revision's bar | Measured, I/O revision | Source |
 |---|---|---|---|
@@ -56,40 +60,49 @@ sample, 6.25 ns packet in, 6.8 ns packet out) on the frozen base:
 | Port budgets | 5.6 ns sample, 6.25 ns packet in, 6.8 ns packet out | met: setup +0.065 ns, hold +0.096 ns | run 011, slack, sdc |
 | All sign-off checks | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 27 checks pass; electrical (10 pins over the slew limit), clocks, rtl and drc, as in the base, are open | run 011 |
 
+
 ## Status
 
-The design is not signed off. Run 011 routed both revisions to GDS with
-setup and hold met and left four sign-off items open in each, with the
-utilization target and the die-area goal. Each has since been treated at
-its cause: the RTL registers only the informative bits of each Booth
-product (rtl; the check passes on the scan-inserted netlist), a register
-that the tree builder leaves on a branch net gets a leaf buffer of its own
-(clocks), and2_0 is kept out of use, since its npc shape faults against
-eleven masters and decap_12 that abut it (drc; `make npc-pairs`), and the
-post-route repair is one stage of rounds on a fresh extraction each, after
-a global-route repair on fitted wire parasitics (electrical). Run 014 is
-`make signoff` on those fixes from a clean checkout with an empty build
-folder. It routed with no overflow and no violation, but the first repair
-round's detailed route of 1,079 nets kept one violation for an hour of
-iterations and was stopped, so it reached no final database and no
-verdict (`runs/014-closing-run.rst`). The repair stage now stops the
-router at 30 iterations and routes the nets of what remains again from
-new guides; that change has not yet run to its end. `signoff/pending`
-still lists the electrical rows, which only a verdict can clear.
+The design is not signed off. Run 015 routed the base revision to GDS with
+setup and hold met, no pin over its slew or capacitance limit, and every
+sign-off group passing but two: the clock slew at tt_025C_1v80 on two pins
+of one long leaf (157 ps against 150 ps), and the die-area goal, with the
+utilization target beside it. Both stand in `signoff/pending` with their
+cause.
+
+Run 014's routed database started its repair rounds with 678 pins over
+their limits and setup at -2.156 ns; the cause was global routing, which
+sent long nets of the bands along the strips between the die edge and the
+macros against it, where no row stands, so repair_design's repeaters on
+them were legalized up to 440 um away and left millimetres of unbuffered
+wire. Those strips are now closed to routing but for a lane of one routing
+cell along each macro (`obstruct_edge_strips` in `flow/scripts/groute.tcl`),
+and met1 keeps 60% of its tracks at global routing. Run 015's routed
+database then started the repair stage with 463 pins and setup at +0.424
+ns, and four rounds ended with none, setup +0.420 ns and hold +0.101 ns.
+The antenna rounds of the detailed route leave no net behind: a net that
+repair_antennas no longer takes gets a diode beside each named gate pin.
+
+The I/O revision is not signed off either. In run 015 its script stopped
+when an antenna diode was due on a clock leaf that the revision holds from
+the resizer (ODB-0373); the hold is now lifted for the antenna repair
+alone, and the revision was still running when this commit was made. Its figures in the second table
+are run 011's.
 
 The flow runs: synthesis, scan insertion, floorplan (three tiers of SRAMs
 with 240 um logic bands), power grid, placement with the SRAM pin
 registers held at their pins, scan stitching by placement, the clock tree
 (every register on a leaf, and a register that the tree builder leaves on
-a branch net gets a leaf buffer of its own), global route with repair on
-wire parasitics fitted to the sign-off extraction (`flow/scripts/rc.tcl`,
-fitted by `fit_rc.py` to run 011's SPEFs) and antenna diodes, detailed
-route, and one post-route repair stage (`flow/scripts/route_fix.tcl`). That
-stage runs up to six rounds, each timed on a fresh extraction of the
-routed database in sessions of its own (`extract.tcl`, whose SPEF of run
-011's final database was byte for byte the command's own), and routes the
-changed nets again after each round. Fill, GDS and the hand-off views
-follow. The I/O revision is made by script on the final base database
+a branch net gets a leaf buffer of its own), global route with the edge
+strips closed and repair on wire parasitics fitted to the sign-off
+extraction (`flow/scripts/rc.tcl`, fitted by `fit_rc.py` to run 011's
+SPEFs) and antenna diodes, detailed route with its antenna rounds, and one
+post-route repair stage (`flow/scripts/route_fix.tcl`). That stage runs up
+to six rounds, each timed on a fresh extraction of the routed database in
+sessions of its own (`extract.tcl`, whose SPEF of run 011's final database
+was byte for byte the command's own), and routes the changed nets again
+after each round. Fill, GDS and the hand-off views follow. The I/O
+revision is made by script on the final base database
 (`flow/scripts/eco.tcl`): pins and port cells move, their nets are routed
 again by the same procedure (`route_eco.tcl`), and the same repair stage
 follows with the revision's budgets.
@@ -104,9 +117,11 @@ with both bands full horizontally), and two tiers at the centre (run 013,
 global placement diverged at every density tried). In each the cause is
 the same: three tiers of flat macros in a 3.7 mm2 die leave about 290 um
 of free height, about 810 horizontal tracks, where the routed design
-carries about 1,050 horizontal wires. Their flow files are kept on the
-branches `outline-A` and `outline-B`; the review of the arrangements is in
-`doc/design_review.rst`, section 2.
+carries about 1,050 horizontal wires. Run 015 adds to that: with the edge
+strips closed, the bands at 240 um needed met1 at 60% of its tracks to
+route. Their flow files are kept on the branches `outline-A` and
+`outline-B`; the review of the arrangements is in `doc/design_review.rst`,
+section 2.
 
 ## RTL freeze
 
@@ -133,8 +148,19 @@ the command does not measure stand under keys without a colon. Besides
 them:
 
 - The repair stage's rounds stop at six; a round can make setup worse
-  before the next one mends it (on run 011's database the first round took
-  setup from -0.96 to -5.43 ns when it also split long nets).
+  before the next one mends it (run 015: +0.424 ns at the first round's
+  start, -0.156 ns at the second's, +0.420 ns at the end; on run 011's
+  database a first-round split took setup from -0.96 to -5.43 ns).
+- The clock tree builder bounds a leaf's load but not its span: in run 015
+  one leaf drives three registers over 535 um, and two clock pins see
+  157 ps of slew at tt_025C_1v80 (bar 150 ps; `signoff/pending`).
+- The command's rtl check passes, but says that 184 of its 19,745 compare
+  points (u_fft_engine.full_ii[6], full_ir[7] and others) rest on 20,000
+  random cycles rather than a proof (run 015).
+- Global routing keeps a lane of 6.9 um open along each macro that faces
+  the die edge, for the unused ports' pins there; a long net can still
+  take that lane, and legalization moved 18 cells more than 50 um
+  from their place at global routing in run 015.
 - At scales well above 1 an arrival within about half a lag of a block
   boundary can be reported by two consecutive blocks
   (`doc/design_review.rst`, case A).
