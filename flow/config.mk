@@ -114,5 +114,10 @@ export REPAIR_TIMING   ?= 1
 export GROUTE_ITERATIONS ?= 5
 export GROUTE_CONGESTION_ITERATIONS ?= 50
 
+# ---------------------------------------------------------------- clock tree
+# A leaf wider than this from end to end is parted in two (cts.tcl): in run
+# 015 a leaf of 541 um gave two clock pins 157 ps of slew at tt (bar 150).
+export LEAF_SPAN        = 200
+
 # ---------------------------------------------------------------- reports
 export REPORT_PATHS     = 20

@@ -145,6 +145,116 @@ foreach iterm $branch_registers {
   $leaf setSigType CLOCK
   puts "[$inst getName] on branch $branch takes its own leaf [$leaf getName]"
 }
+
+# ---------------------------------------------------------------- wide leaves
+# The tree builder bounds a leaf's load but not its span: run 015 had 20
+# leaves over 200 um from end to end, the widest 655 um, and one of 541 um
+# gave two clock pins 157 ps of slew at tt_025C_1v80 (bar 150 ps). The
+# sinks of a leaf wider than LEAF_SPAN are parted about its two sinks
+# farthest apart; the part farther from the leaf buffer gets a copy of that
+# buffer at its centre, driven from the same parent net, so that its sinks
+# keep the same number of stages. A part still too wide is parted again.
+proc sink_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+proc centre {points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+proc wide_leaves {limit} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [drives_clock_buffer $net]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match *__clkbuf_* [[[$driver getInst] getMaster] getName]]} continue
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] > $limit} { lappend leaves $net }
+  }
+  return $leaves
+}
+proc split_leaf {net index} {
+  set block  [ord::get_db_block]
+  set driver [$net getFirstOutput]
+  set buffer [$driver getInst]
+  set origin [sink_point $driver]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks [list $iterm [sink_point $iterm]] }
+  }
+  set a [lindex [lindex [lsort -integer -decreasing -index 2 \
+    [lmap sink $sinks {list {*}$sink [distance [lindex $sink 1] $origin]}]] 0] 1]
+  set b [lindex [lindex [lsort -integer -decreasing -index 2 \
+    [lmap sink $sinks {list {*}$sink [distance [lindex $sink 1] $a]}]] 0] 1]
+  for {set pass 0} {$pass < 5} {incr pass} {
+    set near {}
+    set far {}
+    foreach sink $sinks {
+      if {[distance [lindex $sink 1] $a] <= [distance [lindex $sink 1] $b]} {
+        lappend far $sink
+      } else {
+        lappend near $sink
+      }
+    }
+    if {[llength $near] == 0 || [llength $far] == 0} { return 0 }
+    set a [centre [lmap sink $far {lindex $sink 1}]]
+    set b [centre [lmap sink $near {lindex $sink 1}]]
+  }
+  if {[distance $a $origin] < [distance $b $origin]} {
+    lassign [list $near $far $b $a] far near a b
+  }
+  # A part whose centre lies on a macro or its halo is the unused second
+  # port's clock pin of a macro at the die edge: no row stands near it, and
+  # a copy there was legalized 430 um away on run 015's tree. Such a leaf
+  # stays whole.
+  set halo [expr {round($::env(MACRO_HALO) * [$block getDefUnits])}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set box [$inst getBBox]
+    if {[lindex $a 0] > [$box xMin] - $halo && [lindex $a 0] < [$box xMax] + $halo &&
+        [lindex $a 1] > [$box yMin] - $halo && [lindex $a 1] < [$box yMax] + $halo} {
+      return 0
+    }
+  }
+  set copy [odb::dbInst_create $block [$buffer getMaster] clkbuf_leaf_split_$index]
+  set width  [[$buffer getMaster] getWidth]
+  set height [[$buffer getMaster] getHeight]
+  $copy setLocation [expr {[lindex $a 0] - $width / 2}] [expr {[lindex $a 1] - $height / 2}]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+  set leaf [odb::dbNet_create $block clknet_leaf_split_$index]
+  $leaf setSigType CLOCK
+  [$copy findITerm X] connect $leaf
+  foreach sink $far {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  puts [format "%s: %d of %d sinks to %s at (%.1f, %.1f)" [$net getName] [llength $far] \
+          [llength $sinks] [$copy getName] [expr {[lindex $a 0] / 1000.0}] [expr {[lindex $a 1] / 1000.0}]]
+  return 1
+}
+set limit [expr {round($::env(LEAF_SPAN) * [$block getDefUnits])}]
+set split 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set leaves [wide_leaves $limit]
+  if {[llength $leaves] == 0} break
+  foreach net $leaves {
+    incr split [split_leaf $net $split]
+  }
+}
+set left [wide_leaves $limit]
+puts "$split wide leaves split, [llength $left] left over $::env(LEAF_SPAN) um:\
+  [lmap net $left {$net getName}]"
+
 repair_clock_nets
 detailed_placement
 

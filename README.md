@@ -153,7 +153,12 @@ them:
   database a first-round split took setup from -0.96 to -5.43 ns).
 - The clock tree builder bounds a leaf's load but not its span: in run 015
   one leaf drives three registers over 535 um, and two clock pins see
-  157 ps of slew at tt_025C_1v80 (bar 150 ps; `signoff/pending`).
+  157 ps of slew at tt_025C_1v80 (bar 150 ps; `signoff/pending`). The tree
+  step now parts every leaf wider than 200 um (`LEAF_SPAN`) with a copy of
+  its buffer on the same parent net; on run 015's stitched database it
+  parted 16 leaves, that one among them, and left 8 whose far part lies on
+  a macro or its halo (the unused ports' clock pins). This change came
+  after run 015 and has not been routed or signed off.
 - The command's rtl check passes, but says that 184 of its 19,745 compare
   points (u_fft_engine.full_ii[6], full_ir[7] and others) rest on 20,000
   random cycles rather than a proof (run 015).
