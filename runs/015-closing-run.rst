@@ -217,10 +217,20 @@ first round started from 65 pins over their limits and setup at -6.073 ns
 on the extraction (run 011's revision met setup at +0.065 ns), hold
 +0.096 ns.
 
+The project's own checks on the base
+====================================
+
+Run by hand on the base's final database and netlist in the run's build
+folder: ``make scan-shift-sim`` (eight chains, each pattern out after
+exactly its length), ``make final-floorplan`` (every check passes; the
+SRAM pin registers stand at a mean of 19 um and at most 38 um from their
+828 pins, against 100 um; chains of 798 and seven of 797, 6,377 scan
+flops), ``make four-state-sim`` (control outputs known from cycle 3) and
+``make clock-report`` (above).
+
 Not run yet
 ===========
 
-The revision's sign-off run, the project's own checks on both routed
-designs (``make signoff-checks``: clock reports, scan-shift and four-state
-simulations of the final netlists, the backend checks' tests and the
-floorplan checks of both final databases), and ``signoff run --release``.
+The revision's sign-off run and its own checks, the backend checks' tests
+(``make test-backend-checks``), and ``signoff run --release`` on the
+revision.

@@ -31,11 +31,12 @@ of the base ran on the files that commit holds (the record says how).
 | All sign-off checks | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 27 groups pass, clocks and goals open (a second sign-off run on the same database with the landed pending rows; the first said FAIL only because it still listed the electrical rows, which passed, and not yet the clocks row) | run 015 |
 | Throughput | a block within 102,400 cycles | 91,071 cycles (FIGURE block_cycles), also on the final netlist | run 015, bench, gatesim |
 | Cells | about 37,000 (bar 74,000) | 47,899 synthesized; 497,810 um2 of cells at the end | run 015, size |
-| Scan | eight chains, 20 MHz shift | eight chains, one of 798 and seven of 797 flops, stitched by placement; the shift simulation of the final netlist was not run in run 015 | run 015, own checks |
+| Scan | eight chains, 20 MHz shift | eight chains, one of 798 and seven of 797 flops, stitched by placement; the shift simulation of the final netlist passes, and the four-state simulation has the control outputs known from cycle 3 | run 015, own checks |
 | Clock gating | resampler, FFT and peak engine | three sdlclkp gates, SCE on scan_en | RTL |
 | Clock tree | one tree, root near the die centre | insertion 3.649 ns mean for the registers at ss_100C_1v60 (2.058 at tt, 1.358 at ff), register skew 0.835 ns at ss; two clock pins at tt_025C_1v80 at 157 ps of slew against 150: open | run 015, clocks |
 | Uncertainty | setup 375 ps, hold 50 ps | in both modes' SDC; the sdc check passes | run 015, sdc |
 | Port budgets | 4.4 ns sample, 5.0 ns packet links | in the SDC through at_mean_arrival; met | run 015, sdc, slack |
+| SRAM pin registers | within 100 um of their pins | 828 pins, mean 19 um, worst 38 um, on the final database | run 015, floorplan check |
 | Rectangle | about 1.6:1 | die 2,713.08 x 1,773.44 um, core 2,672.60 x 1,729.92 um, 1.545:1 | run 015 |
 | Utilization | 45% of the area macros and halos leave | 19.1% at the floorplan: open | runs 002, 004 to 015 |
 | Signal layers | met1 to met4, met5 for the grid | met1 to met4, 3.29 m of wire, no router violation, no antenna violation | run 015, routing, antenna |
