@@ -212,10 +212,28 @@ no net from the resizer, so the change does nothing there and the base
 database is the one that e656b8f gives. ``make signoff-eco`` then made the
 revision on the base's final database.
 
-At the time of this record the revision's repair stage was running: its
-first round started from 65 pins over their limits and setup at -6.073 ns
-on the extraction (run 011's revision met setup at +0.065 ns), hold
-+0.096 ns.
+The revision's script then moved 34 pins and 82 port cells (33 of them
+registers), routed 142 nets again with no violation and no antenna net,
+and its repair stage started from 65 pins over their limits, setup at
+-6.073 ns and hold at +0.096 ns on the extraction (run 011's revision met
+setup at +0.065 ns). The worst path runs from pkt_out_ready through an
+o21ai_0 that drives seven loads on 0.167 pF at 8.8 ns of slew into the
+moved pkt_out_data registers. The first round added 15 cells and routed
+121 nets again with no router violation, but its antenna rounds left one
+net, and the stage stopped (``eco_2_fix_1``). The fallback that clears
+such a net in the base's detailed route (``diode_at_pins``) lived in
+``route.tcl`` only; it is now shared by both through ``route_eco.tcl``
+and runs in every reroute of the repair stage and the revision. Run on
+the revision's stopped database (``eco_2_fix_1_failed.odb``), it gave the
+net two diodes and left no antenna net and no router violation; its first
+try there stopped because the base's diodes already held the names it
+chose, which it now skips. The revision was not rebuilt again in this
+session, so it has no database,
+views or sign-off from run 015, and its figures stay run 011's.
+
+``signoff run --release`` on the base (``--out`` of its own, on the same
+database) said SIGNOFF FAIL: 28 groups passed, clocks and goals failed,
+since the release bars count a pending row as a failure.
 
 The project's own checks on the base
 ====================================
@@ -231,6 +249,8 @@ flops), ``make four-state-sim`` (control outputs known from cycle 3) and
 Not run yet
 ===========
 
-The revision's sign-off run and its own checks, the backend checks' tests
-(``make test-backend-checks``), and ``signoff run --release`` on the
-revision.
+The revision's repair stage after its first round, its views, sign-off
+run, own checks and ``signoff run --release``; the backend checks' tests
+(``make test-backend-checks``). Release 1.0 was not made: run 015 is not
+one whole ``make signoff`` of a single commit, and the revision is not
+built on its base.

@@ -60,6 +60,11 @@ proc reroute_changed {before tag} {
     incr rounds
   }
   set antenna_nets [check_antennas -report_file $::build/reports/${tag}_antennas.rpt]
+  if {$antenna_nets > 0} {
+    diode_at_pins $::build/reports/${tag}_antennas.rpt \
+      detailed_route -output_drc $drc -droute_end_iter $::route_iterations -verbose 1
+    set antenna_nets [check_antennas -report_file $::build/reports/${tag}_antennas.rpt]
+  }
   set violations [clear_violations $drc]
   puts "router violations $violations, antenna nets $antenna_nets"
   if {$violations > 0 || $antenna_nets > 0} {
@@ -85,6 +90,71 @@ proc repair_antennas_held {} {
   foreach net $held {
     $net setDoNotTouch 1
   }
+}
+
+# A net that the rounds leave is one that repair_antennas no longer takes
+# once it holds a diode (GRT-0243): on run 014's tree with the edge strips
+# closed, one met3 wire to an o21ai_2 stayed at a side-area ratio of 455
+# against 400 after three rounds. Each gate pin that the report names gets
+# a diode beside it, only the diodes are legalized, and those nets are
+# routed again by the routing command ARGS. A net that the change holds
+# from the resizer is released while its diode is connected.
+proc diode_at_pins {report args} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+  set pins {}
+  set net_name ""
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    regexp {^Net:\s+(\S+)} $line -> net_name
+    if {[regexp {^\s+Pin:\s+(\S+)/(\S+)\s} $line -> inst_name term]} {
+      lappend pins [list $net_name $inst_name]
+    }
+  }
+  close $file
+  if {[llength $pins] == 0} {
+    error "diode_at_pins: no pin read from $report"
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  global_route -start_incremental
+  set count 0
+  set index 0
+  foreach entry $pins {
+    lassign $entry net_name inst_name
+    set net  [$block findNet $net_name]
+    set inst [$block findInst $inst_name]
+    if {$net eq "NULL" || $inst eq "NULL"} {
+      error "diode_at_pins: $net_name or $inst_name not in the database"
+    }
+    # Names already taken, by an earlier stage's diodes, are skipped.
+    while {[$block findInst antenna_pin_$index] ne "NULL"} { incr index }
+    set diode [odb::dbInst_create $block $master antenna_pin_$index]
+    $diode setLocation {*}[$inst getLocation]
+    $diode setPlacementStatus PLACED
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$diode findITerm DIODE] connect $net
+    $net setDoNotTouch $held
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "diode antenna_pin_$index at $inst_name on $net_name"
+    incr count
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+  global_connect
+  global_route -end_incremental
+  {*}$args
 }
 
 # A violation that the router's iterations leave is cleared by routing the

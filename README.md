@@ -52,7 +52,8 @@ the west end of the north edge, with the revision's budgets (5.6 ns
 sample, 6.25 ns packet in, 6.8 ns packet out), on the frozen base. Its
 figures below are still run 011's, on the base of that run: in run 015 the
 revision's script first stopped on an antenna diode due on a held clock
-net, and its second make was still running when this commit was made.
+net, and in its second make the repair stage's first round left one antenna
+net and stopped (`runs/015-closing-run.rst`).
 
 | Target | Revision's bar | Measured, I/O revision | Source |
 |---|---|---|---|
@@ -87,8 +88,14 @@ repair_antennas no longer takes gets a diode beside each named gate pin.
 The I/O revision is not signed off either. In run 015 its script stopped
 when an antenna diode was due on a clock leaf that the revision holds from
 the resizer (ODB-0373); the hold is now lifted for the antenna repair
-alone, and the revision was still running when this commit was made. Its figures in the second table
-are run 011's.
+alone. Rebuilt, its repair stage's first round then left one antenna net
+and stopped: the fallback that gives such a net diodes at its gate pins
+served only the base's detailed route, and is now shared with every
+reroute (`route_eco.tcl`). The revision has not been rebuilt since; its
+figures in the second table are run 011's. `signoff run --release` on the
+base says SIGNOFF FAIL (28 groups pass; clocks and goals, which are
+pending, fail under the release bars). Release 1.0 is not made: run 015
+is not one whole `make signoff` of a single commit.
 
 The flow runs: synthesis, scan insertion, floorplan (three tiers of SRAMs
 with 240 um logic bands), power grid, placement with the SRAM pin
