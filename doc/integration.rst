@@ -142,6 +142,19 @@ tt_025C_1v80    2.038 ns    1.708 ns   2.205 ns   0.497 ns  2.080 ns
 ff_n40C_1v95    1.349 ns    1.141 ns   1.454 ns   0.313 ns  1.379 ns
 ==============  ==========  =========  =========  ========  ===========
 
+Run 015's base revision, on the edge-strip flow (``runs/015-closing-run.rst``),
+gave a slightly later and tighter tree; the views and model figures in
+these notes are still run 011's, since run 015 did not rebuild the I/O
+revision:
+
+==============  ==========  =========  =========  ========  ===========
+Corner          Mean        Earliest   Latest     Skew      Macros mean
+==============  ==========  =========  =========  ========  ===========
+ss_100C_1v60    3.649 ns    3.305 ns   4.140 ns   0.835 ns  3.832 ns
+tt_025C_1v80    2.058 ns    1.848 ns   2.333 ns   0.484 ns  2.177 ns
+ff_n40C_1v95    1.358 ns    1.224 ns   1.531 ns   0.307 ns  1.435 ns
+==============  ==========  =========  =========  ========  ===========
+
 The top level balances its registers that talk to the block against the
 mean, from which the port budgets count. The timing models carry the
 tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``
