@@ -24,6 +24,9 @@ The base revision's figures come from run 015 (`runs/015-closing-run.rst`),
 `make signoff` in a clean clone with an empty build folder on commit
 696e5b0, whose checkout moved forward while it ran to e656b8f; every stage
 of the base ran on the files that commit holds (the record says how).
+Two flow changes came after it and have not been routed or signed off:
+the tree step parts every leaf wider than 200 um (704ec90), and the
+antenna fallback serves every reroute (5390fb5).
 
 | Target | Specification | Measured, base revision | Source |
 |---|---|---|---|
