@@ -26,7 +26,7 @@ write_db $build/10_route_first.odb
 # Each repair round moves diodes in and needs another detailed route.
 set rounds 0
 while {[check_antennas] > 0 && $rounds < 3} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+  repair_antennas_placed
   route
   incr rounds
 }

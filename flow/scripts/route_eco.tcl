@@ -86,10 +86,97 @@ proc repair_antennas_held {} {
       lappend held $net
     }
   }
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+  repair_antennas_placed
   foreach net $held {
     $net setDoNotTouch 1
   }
+}
+
+# repair_antennas puts its diodes beside the gate pins and legalizes them
+# within 500 sites and 100 rows. A pin on a macro edge that faces the die
+# edge has no row within that reach: in run 016 the repair stage's first
+# round stopped on DPL-0036 with two diodes for net18, a tie net from a
+# conb_1 in the north band to addr1[1] of g_memory[1] on the north tier's
+# top edge (met4 side-area ratio 2,172 against 400). A tie cell's output
+# has no diffusion, and the net's met4 piece to that pin joins the rest of
+# the net at the tie cell's end. A diode that the legalizer left outside
+# every row is moved to its net's driver and legalized with every other
+# cell held; all the call's diodes are then routed again globally, since
+# the failed call ended without updating their routes. The next detailed
+# route and antenna check judge the result.
+proc repair_antennas_placed {} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+  if {![catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30} message]} {
+    return
+  }
+  if {![string match *DPL-0036* $message]} {
+    error $message
+  }
+  place_new_diodes $before $message
+}
+
+# The diodes that are not in BEFORE (a dict of instance names) and stand
+# outside every row go beside their net's driver; see repair_antennas_placed.
+proc place_new_diodes {before message} {
+  set block [ord::get_db_block]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box xMin] [$box yMin] [$box xMax]]
+  }
+  set diodes {}
+  set outside {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    lappend diodes $inst
+    lassign [$inst getLocation] x y
+    set in_row 0
+    foreach row $rows {
+      lassign $row x0 y0 x1
+      if {$y == $y0 && $x >= $x0 && $x < $x1} { set in_row 1; break }
+    }
+    if {!$in_row} { lappend outside $inst }
+  }
+  if {[llength $outside] == 0} {
+    error "$message, with every new diode in a row"
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $outside} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  global_route -start_incremental
+  foreach diode $diodes {
+    set net [[$diode findITerm DIODE] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$diode in $outside} {
+      if {$driver eq "" || [[$driver getMaster] isBlock]} {
+        error "$message: [$diode getName] on [$net getName] has no standard-cell driver to stand beside"
+      }
+      $diode setLocation {*}[$driver getLocation]
+      puts "diode [$diode getName] on [$net getName] moved to its driver [$driver getName]"
+    } else {
+      $diode setLocation {*}[$diode getLocation]
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+  global_connect
+  global_route -end_incremental
+  puts "repair_antennas: [llength $diodes] diodes, [llength $outside] moved to their drivers"
 }
 
 # A net that the rounds leave is one that repair_antennas no longer takes
