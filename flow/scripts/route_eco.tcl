@@ -107,7 +107,7 @@ proc repair_antennas_held {} {
 proc repair_antennas_placed {} {
   set block [ord::get_db_block]
   set before [dict create]
-  foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+  foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getPlacementStatus] }
   if {![catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30} message]} {
     return
   }
@@ -117,8 +117,13 @@ proc repair_antennas_placed {} {
   place_new_diodes $before $message
 }
 
-# The diodes that are not in BEFORE (a dict of instance names) and stand
-# outside every row go beside their net's driver; see repair_antennas_placed.
+# The diodes that are not in BEFORE (a dict of each instance's name and
+# placement status before the failed call) and stand outside every row go
+# beside their net's driver; see repair_antennas_placed. The failed call
+# leaves the cells of the gate pins that it treated FIRM (in run 016 the
+# next round's resized cells among them then stayed where they overlapped
+# their neighbours, DPL-0033): every older cell gets its status back, and
+# the new diodes are FIRM, as the call leaves them when it succeeds.
 proc place_new_diodes {before message} {
   set block [ord::get_db_block]
   set rows {}
@@ -168,15 +173,20 @@ proc place_new_diodes {before message} {
     }
   }
   detailed_placement
+  set restored 0
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      $inst setPlacementStatus FIRM
+    } elseif {[$inst getPlacementStatus] ne [dict get $before $name]} {
+      $inst setPlacementStatus [dict get $before $name]
+      incr restored
     }
   }
   check_placement -verbose
   global_connect
   global_route -end_incremental
-  puts "repair_antennas: [llength $diodes] diodes, [llength $outside] moved to their drivers"
+  puts "repair_antennas: [llength $diodes] diodes, [llength $outside] moved to their drivers, $restored cells given their status back"
 }
 
 # A net that the rounds leave is one that repair_antennas no longer takes
