@@ -22,10 +22,15 @@ Two revisions are delivered. The base revision has the pin order of the
 current top-level floorplan. The revision for the late change moves the
 packet-out link to the west end of the north edge and meets the tighter
 port budgets of that floorplan. The top level uses the revision that
-matches its floorplan. Neither revision is signed off yet. Run 011 left
-the same items open in both: 10 to 11 pins over the slew limit, one early
-clock pin, untraced register differences in the resampler, one npc.2
-fault and the die area.
+matches its floorplan. Neither revision is signed off yet. Run 015 left
+the base revision with every sign-off group passing but the clock slew at
+tt_025C_1v80 on two pins of one leaf (157 ps against 150 ps) and the die
+area; the tree step now parts such leaves, and run 016, which carries
+that change, had not reached sign-off when these notes were written. The
+revision was last built and signed off in run 011, where the slew limit,
+an early clock pin, register differences in the resampler, one npc.2
+fault and the die area were open; all but the die area were fixed in the
+base since (``runs/015-closing-run.rst``).
 
 
 2. Ports and edges

@@ -27,4 +27,5 @@ Run   Change                Stage       WNS ns   TNS ns    Hold ns  Overflow  DR
 013   B: 1 kB at tier ends  global plc  --       --        --       --        --     --         013-outline-b
 014   closing run, fixes    repair 1    -2.156   --        -0.010   0         1      --         014-closing-run
 015   edge strips closed    sign-off    +0.420   0.00      +0.101   0         0      497,810    015-closing-run
+016   leaves parted         repair 2    -0.031   --        +0.103   0         --     --         016-release-run
 ====  ====================  ==========  =======  ========  =======  ========  =====  =========  =====================

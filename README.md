@@ -24,9 +24,15 @@ The base revision's figures come from run 015 (`runs/015-closing-run.rst`),
 `make signoff` in a clean clone with an empty build folder on commit
 696e5b0, whose checkout moved forward while it ran to e656b8f; every stage
 of the base ran on the files that commit holds (the record says how).
-Two flow changes came after it and have not been routed or signed off:
-the tree step parts every leaf wider than 200 um (704ec90), and the
-antenna fallback serves every reroute (5390fb5).
+Four flow changes came after it: the tree step parts every leaf wider
+than 200 um (704ec90), the antenna fallback serves every reroute
+(5390fb5), and a diode that repair_antennas cannot legalize goes beside
+its net's driver with every other cell's placement status restored
+(2780dd1, 9a6f310). Run 016 (`runs/016-release-run.rst`), `make signoff`
+on them in a clean clone with an empty build folder, stopped twice in the
+repair stage on the last two causes and was started a third time in the
+same folder; it had not reached sign-off when these figures were written,
+so none of them is its.
 
 | Target | Specification | Measured, base revision | Source |
 |---|---|---|---|
@@ -36,7 +42,7 @@ antenna fallback serves every reroute (5390fb5).
 | Cells | about 37,000 (bar 74,000) | 47,899 synthesized; 497,810 um2 of cells at the end | run 015, size |
 | Scan | eight chains, 20 MHz shift | eight chains, one of 798 and seven of 797 flops, stitched by placement; the shift simulation of the final netlist passes, and the four-state simulation has the control outputs known from cycle 3 | run 015, own checks |
 | Clock gating | resampler, FFT and peak engine | three sdlclkp gates, SCE on scan_en | RTL |
-| Clock tree | one tree, root near the die centre | insertion 3.649 ns mean for the registers at ss_100C_1v60 (2.058 at tt, 1.358 at ff), register skew 0.835 ns at ss; two clock pins at tt_025C_1v80 at 157 ps of slew against 150: open | run 015, clocks |
+| Clock tree | one tree, root near the die centre | insertion 3.649 ns mean for the registers at ss_100C_1v60 (2.058 at tt, 1.358 at ff), register skew 0.835 ns at ss; two clock pins at tt_025C_1v80 at 157 ps of slew against 150: open. With the leaves parted, a probe extraction of run 016's routed database (before repair) gives at most 144 ps; not signed off | run 015, clocks; run 016 probe |
 | Uncertainty | setup 375 ps, hold 50 ps | in both modes' SDC; the sdc check passes | run 015, sdc |
 | Port budgets | 4.4 ns sample, 5.0 ns packet links | in the SDC through at_mean_arrival; met | run 015, sdc, slack |
 | SRAM pin registers | within 100 um of their pins | 828 pins, mean 19 um, worst 38 um, on the final database | run 015, floorplan check |
@@ -56,7 +62,12 @@ sample, 6.25 ns packet in, 6.8 ns packet out), on the frozen base. Its
 figures below are still run 011's, on the base of that run: in run 015 the
 revision's script first stopped on an antenna diode due on a held clock
 net, and in its second make the repair stage's first round left one antenna
-net and stopped (`runs/015-closing-run.rst`).
+net and stopped (`runs/015-closing-run.rst`). With the shared antenna
+fallback, the revision's script and repair stage were run on a copy of
+run 015's final base database as a probe: five rounds took it from 65
+pins over their limits and setup at -6.073 ns to none, setup +0.053 ns and
+hold +0.101 ns, each route clean; fill, views and sign-off were not run on
+it (`runs/016-release-run.rst`).
 
 | Target | Revision's bar | Measured, I/O revision | Source |
 |---|---|---|---|
@@ -72,8 +83,23 @@ The design is not signed off. Run 015 routed the base revision to GDS with
 setup and hold met, no pin over its slew or capacitance limit, and every
 sign-off group passing but two: the clock slew at tt_025C_1v80 on two pins
 of one long leaf (157 ps against 150 ps), and the die-area goal, with the
-utilization target beside it. Both stand in `signoff/pending` with their
-cause.
+utilization target beside it. The die-area goal and the utilization
+target stand in `signoff/pending` with their cause. The clocks rows were
+taken out of it (d697a11): on run 016's routed database, with every leaf
+wider than 200 um parted, a probe extraction at tt_025C_1v80 gives the
+clock pins at most 144 ps (on run 015's final database the same probe
+gives the command's 157.24 ps). No sign-off run has judged that tree yet,
+so the clocks group is open until one does.
+
+Run 016, the closing run on that tree, stopped twice in the repair stage.
+First, repair_antennas could not legalize two diodes for a tie net to an
+unused SRAM address pin on the north tier's top edge, where no row lies
+within the legalizer's reach (DPL-0036): such a diode now goes beside its
+net's driver, the tie cell, which serves the pin since a tie output has no
+diffusion (2780dd1). Second, the failed call had left 81,739 cells FIRM,
+so the next round's resized cells were not legalized (DPL-0033): the
+recovery now gives every cell back its status (9a6f310). The third start
+was still routing when this was written.
 
 Run 014's routed database started its repair rounds with 678 pins over
 their limits and setup at -2.156 ns; the cause was global routing, which
@@ -94,11 +120,14 @@ the resizer (ODB-0373); the hold is now lifted for the antenna repair
 alone. Rebuilt, its repair stage's first round then left one antenna net
 and stopped: the fallback that gives such a net diodes at its gate pins
 served only the base's detailed route, and is now shared with every
-reroute (`route_eco.tcl`). The revision has not been rebuilt since; its
-figures in the second table are run 011's. `signoff run --release` on the
-base says SIGNOFF FAIL (28 groups pass; clocks and goals, which are
-pending, fail under the release bars). Release 1.0 is not made: run 015
-is not one whole `make signoff` of a single commit.
+reroute (`route_eco.tcl`). On a copy of run 015's base its script and
+repair stage now reach no miss in five rounds (a probe; see the first
+table's notes), but the revision has not been rebuilt in a run since; its
+figures in the second table are run 011's. `signoff run --release` on
+run 015's base says SIGNOFF FAIL (28 groups pass; clocks and goals, then
+pending, fail under the release bars). Release 1.0 is not made: neither
+run 015 nor run 016 is one whole `make signoff` of a single commit, and
+run 016 had not reached sign-off.
 
 The flow runs: synthesis, scan insertion, floorplan (three tiers of SRAMs
 with 240 um logic bands), power grid, placement with the SRAM pin
@@ -164,12 +193,20 @@ them:
   database a first-round split took setup from -0.96 to -5.43 ns).
 - The clock tree builder bounds a leaf's load but not its span: in run 015
   one leaf drives three registers over 535 um, and two clock pins see
-  157 ps of slew at tt_025C_1v80 (bar 150 ps; `signoff/pending`). The tree
-  step now parts every leaf wider than 200 um (`LEAF_SPAN`) with a copy of
-  its buffer on the same parent net; on run 015's stitched database it
-  parted 16 leaves, that one among them, and left 8 whose far part lies on
-  a macro or its halo (the unused ports' clock pins). This change came
-  after run 015 and has not been routed or signed off.
+  157 ps of slew at tt_025C_1v80 (bar 150 ps). The tree step now parts
+  every leaf wider than 200 um (`LEAF_SPAN`) with a copy of its buffer on
+  the same parent net; in run 016 it parted 16 leaves, that one among
+  them, and left 8 whose far part lies on a macro or its halo (the unused
+  ports' clock pins). A probe extraction of run 016's routed database
+  gives at most 144 ps at tt; no sign-off run has judged it, and the
+  clocks rows are no longer in `signoff/pending`.
+- A diode that repair_antennas cannot legalize (a gate pin on a macro edge
+  that faces the die edge, with no row in reach) is moved to its net's
+  driver. That serves a tie net, whose driver has no diffusion and where
+  the piece of wire to the pin joins the rest of the net at the tie
+  cell's end; on another net a diode there may not protect the pin, and
+  the antenna check after the next detailed route is then what catches it
+  (the stage stops on any antenna net).
 - The command's rtl check passes, but says that 184 of its 19,745 compare
   points (u_fft_engine.full_ii[6], full_ir[7] and others) rest on 20,000
   random cycles rather than a proof (run 015).
