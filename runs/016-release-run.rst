@@ -106,7 +106,26 @@ checkout was moved forward to 9a6f310 and ``make signoff`` was started a
 third time in the same build folder at 17:24; the detailed route and
 every later stage are made again.
 
+The fix was run first on the diagnostic copy (the repair stage from the
+same routed database at six threads, scripts of 9a6f310): its first round
+failed on net18's diodes in the same way, moved them to the tie cell,
+gave 88,443 cells back their status, and routed with no router violation
+and no antenna net; its second round started from 304 pins, setup -0.031
+ns and hold +0.103 ns, added 30 cells and passed check_placement, and went
+on to its route. By 18:36 the copy's second round had routed with no
+router violation and no antenna net, and its third round started from 18
+pins over their limits, setup +0.625 ns and hold +0.102 ns, added 2 cells
+and routed clean. The copy ran at six threads, so its figures after the
+first round need not equal the run's.
+
 Where the run stands
 ====================
 
-RESULTS
+At 18:36, the time of this record, the third start was in the repair
+stage: its first round again moved net18's two diodes to the tie cell and
+routed with no router violation and no antenna net, and its second round
+started from 304 pins over their limits, setup -0.031 ns and hold +0.103
+ns, added 30 cells and passed check_placement. It had not reached the
+final database, the views, the I/O revision or either sign-off run; none
+of the README's figures is this run's, and its later stages are not
+recorded here.

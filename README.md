@@ -98,8 +98,10 @@ within the legalizer's reach (DPL-0036): such a diode now goes beside its
 net's driver, the tie cell, which serves the pin since a tie output has no
 diffusion (2780dd1). Second, the failed call had left 81,739 cells FIRM,
 so the next round's resized cells were not legalized (DPL-0033): the
-recovery now gives every cell back its status (9a6f310). The third start
-was still routing when this was written.
+recovery now gives every cell back its status (9a6f310). At the time of
+writing the third start had passed both points: its second repair round
+(304 pins, setup -0.031 ns) had placed its cells, and the run had reached
+neither the final database nor sign-off.
 
 Run 014's routed database started its repair rounds with 678 pins over
 their limits and setup at -2.156 ns; the cause was global routing, which
