@@ -37,7 +37,7 @@ so none of them is its.
 | Target | Specification | Measured, base revision | Source |
 |---|---|---|---|
 | Core clock | 80 MHz at ss_100C_1v60 with 5% OCV, hold also at ff_n40C_1v95 | setup +0.420 ns, hold +0.101 ns, in both modes at all three corners | run 015, slack |
-| All sign-off checks | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 27 groups pass, clocks and goals open (a second sign-off run on the same database with the landed pending rows; the first said FAIL only because it still listed the electrical rows, which passed, and not yet the clocks row) | run 015 |
+| All sign-off checks | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 27 groups pass, clocks and goals open (a second sign-off run on the same database with the pending rows landed then, clocks among them; the first said FAIL only because it still listed the electrical rows, which passed, and not yet the clocks row) | run 015 |
 | Throughput | a block within 102,400 cycles | 91,071 cycles (FIGURE block_cycles), also on the final netlist | run 015, bench, gatesim |
 | Cells | about 37,000 (bar 74,000) | 47,899 synthesized; 497,810 um2 of cells at the end | run 015, size |
 | Scan | eight chains, 20 MHz shift | eight chains, one of 798 and seven of 797 flops, stitched by placement; the shift simulation of the final netlist passes, and the four-state simulation has the control outputs known from cycle 3 | run 015, own checks |
