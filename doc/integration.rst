@@ -9,7 +9,7 @@ Kohat-ACQ integration notes
 Doppler scale of a preamble in a 200 kS/s sample stream. It holds ten
 OpenRAM SRAM macros and about 48,000 synthesized standard cells on a
 core of 2,672.60 by 1,729.92 um, placed 20 um inside the die, so the die
-is 2,713.08 by 1,773.44 um (run 011). This is the outline on which the
+is 2,713.08 by 1,773.44 um (runs 011 to 017). This is the outline on which the
 block routes on met1 to met4; it is larger than the 45% utilization of the
 specification gives (section 8.5 of the Kohat-ACQ acquisition engine
 specification). The exact outline and pin positions are those of the LEF
@@ -22,15 +22,13 @@ Two revisions are delivered. The base revision has the pin order of the
 current top-level floorplan. The revision for the late change moves the
 packet-out link to the west end of the north edge and meets the tighter
 port budgets of that floorplan. The top level uses the revision that
-matches its floorplan. Neither revision is signed off yet. Run 015 left
-the base revision with every sign-off group passing but the clock slew at
-tt_025C_1v80 on two pins of one leaf (157 ps against 150 ps) and the die
-area; the tree step now parts such leaves, and run 016, which carries
-that change, had not reached sign-off when these notes were written. The
-revision was last built and signed off in run 011, where the slew limit,
-an early clock pin, register differences in the resampler, one npc.2
-fault and the die area were open; all but the die area were fixed in the
-base since (``runs/015-closing-run.rst``).
+matches its floorplan. Neither revision is signed off. The figures in
+these notes come from run 017, the run of release 1.0
+(``runs/017-release-run.rst``), unless a section names another run. In
+it the base revision passes every sign-off group but the die area; the
+revision passes every group but the die area and the clock slew at
+tt_025C_1v80 of the packet-out port registers that it moved with their
+pins (266.61 ps against 150 ps on 21 clock pins, section 4).
 
 
 2. Ports and edges
@@ -127,45 +125,39 @@ pins, so a top level reads it in the block's scope.
 
 The block has one clock port, ``clk``, on the south edge. It carries the
 80 MHz core clock (12.5 ns) in functional mode and the 20 MHz shift clock
-(50 ns) in scan shift. A clkbuf_16 44 um inside the pin drives the two
+(50 ns) in scan shift. A clkbuf_16 35 um inside the pin drives the two
 roots of one clock tree near the middle of the die, which serves every
 register and macro clock pin. The block gates the clocks of three of its
 units internally and has no generated clock and no clock output.
 
 The clock's insertion delay at the three sign-off corners is given in the
-next table, as the project's clock report measured it on run 011's final
-database with the sign-off command's extraction. Each sink's latency is
-taken midway between its early and late arrival, as the port budgets count
-it. The revision keeps the base's tree, and its report gives the same
-figures to 1 ps.
+next table, as the project's clock report measured it on run 017's final
+base database with the sign-off command's extraction. Each sink's latency
+is taken midway between its early and late arrival, as the port budgets
+count it. The registers' figures are in the first five columns, the
+macros' twenty clock pins in the last.
 
 ==============  ==========  =========  =========  ========  ===========
 Corner          Mean        Earliest   Latest     Skew      Macros mean
 ==============  ==========  =========  =========  ========  ===========
-ss_100C_1v60    3.624 ns    2.999 ns   3.901 ns   0.901 ns  3.673 ns
-tt_025C_1v80    2.038 ns    1.708 ns   2.205 ns   0.497 ns  2.080 ns
-ff_n40C_1v95    1.349 ns    1.141 ns   1.454 ns   0.313 ns  1.379 ns
+ss_100C_1v60    3.735 ns    3.332 ns   4.236 ns   0.904 ns  3.954 ns
+tt_025C_1v80    2.098 ns    1.862 ns   2.367 ns   0.506 ns  2.230 ns
+ff_n40C_1v95    1.384 ns    1.228 ns   1.554 ns   0.326 ns  1.470 ns
 ==============  ==========  =========  =========  ========  ===========
 
-Run 015's base revision, on the edge-strip flow (``runs/015-closing-run.rst``),
-gave a slightly later and tighter tree; the views and model figures in
-these notes are still run 011's, since run 015 did not rebuild the I/O
-revision:
-
-==============  ==========  =========  =========  ========  ===========
-Corner          Mean        Earliest   Latest     Skew      Macros mean
-==============  ==========  =========  =========  ========  ===========
-ss_100C_1v60    3.649 ns    3.305 ns   4.140 ns   0.835 ns  3.832 ns
-tt_025C_1v80    2.058 ns    1.848 ns   2.333 ns   0.484 ns  2.177 ns
-ff_n40C_1v95    1.358 ns    1.224 ns   1.531 ns   0.307 ns  1.435 ns
-==============  ==========  =========  =========  ========  ===========
+The revision keeps the base's tree: no clock buffer or gate changes.
+In run 017 it moved the 33 packet-out port registers with their pins,
+673 um west, and the wires of their clock leaves followed them, so those
+registers' clock pins see up to 266.61 ps of slew at tt_025C_1v80 (the
+sign-off bar is 150 ps) and arrive later than in the base; the
+revision's own clock report is ``reports/clock_eco.rpt`` of the run.
 
 The top level balances its registers that talk to the block against the
 mean, from which the port budgets count. The timing models carry the
 tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``
-(2.896 and 3.797 ns at ss_100C_1v60, 1.651 and 2.148 ns at tt_025C_1v80,
-1.104 and 1.417 ns at ff_n40C_1v95), the earliest and latest sink without
-the derates. Note that OpenSTA takes that tree out of the model's arcs
+(rising: 3.237 and 4.143 ns at ss_100C_1v60, 1.809 and 2.316 ns at
+tt_025C_1v80, 1.194 and 1.521 ns at ff_n40C_1v95; run 017's base views),
+the earliest and latest sink without the derates. Note that OpenSTA takes that tree out of the model's arcs
 when the top's clock is ideal, and keeps it when the clock is propagated.
 
 
@@ -221,8 +213,8 @@ is shorter than a run.
 =======
 
 Every flip-flop but the two of the reset synchronizer lies on one of eight
-scan chains, which run from ``scan_in[i]`` to ``scan_out[i]``. In run 011
-the chains hold 6,381 flops, five of 798 and three of 797. The order of
+scan chains, which run from ``scan_in[i]`` to ``scan_out[i]``. In run 017
+the chains hold 6,377 flops, one of 798 and seven of 797. The order of
 the flops on each chain is written by scan stitching to
 ``scan_chains.txt`` in the build folder; the revision keeps the base's
 chains. The modes are set as follows.
@@ -266,7 +258,7 @@ met1 to met4.
 The specification limits the static IR drop to 3% per rail, and the
 top's drop up to the block's straps adds to the block's own drop. The 3%
 is shared as follows. The block takes 0.5% (9 mV at 1.8 V), measured from
-its met5 straps. In run 011 it dropped 1.1 mV (0.06%) with the straps
+its met5 straps. In run 017 it dropped 1.1 mV (0.06%) with the straps
 held at the supply along their whole length, each SRAM at 8 mW and the
 standard cells at the workload's activity. The top takes the other 2.5%
 (45 mV) to every point of the block's straps. A strap fed only at its two
@@ -333,7 +325,7 @@ derate names that library.
 ``make views`` and ``make eco-views`` check each folder with
 ``scripts/check_views.sh`` and keep ``checks/report.txt`` only when every
 check passes. Every check rejected a bad input (``tests/checks/run.sh``,
-group ``views``). The next table gives what was checked on run 011's
+group ``views``). The next table gives what was checked on run 017's
 databases and what was not.
 
 ==========  ===============================================  ===============================================
@@ -354,7 +346,7 @@ Liberty     arcs of sample_data, pkt_in_data, pkt_out_data   arcs of the other v
             (section 10.2)
 SPEF        read by the arc comparison with every driven     compared with the sign-off command's extraction
             net annotated
-GDS         the copy of the database's GDS that run 011's    nothing further in make views
+GDS         the copy of the database's GDS that run 017's    nothing further in make views
             sign-off command checked (DRC, LVS)
 Pin orders  the floorplan check finds each final database's  nothing further
             pins in its file's order, and the LEF matches
@@ -377,26 +369,28 @@ base revision's figures and the difference, model less block.
 ==============  ======  =========  =========  ==========  ==========  ==========
 Port            Arc     Model ss   Block ss   Diff. ss    Diff. tt    Diff. ff
 ==============  ======  =========  =========  ==========  ==========  ==========
-sample_data     setup   -0.955 ns  -0.672 ns  -0.283 ns   -0.151 ns   -0.098 ns
-sample_data     hold    1.900 ns   2.152 ns   -0.252 ns   -0.139 ns   -0.093 ns
-pkt_in_data     setup   -1.065 ns  -0.785 ns  -0.279 ns   -0.155 ns   -0.099 ns
-pkt_in_data     hold    2.755 ns   2.971 ns   -0.217 ns   -0.123 ns   -0.081 ns
-pkt_out_data    late    5.650 ns   5.897 ns   -0.247 ns   -0.132 ns   -0.084 ns
-pkt_out_data    early   4.652 ns   4.393 ns   +0.259 ns   +0.146 ns   +0.097 ns
-pkt_in_ready    late    6.487 ns   6.776 ns   -0.288 ns   -0.155 ns   -0.099 ns
-pkt_in_ready    early   6.314 ns   5.974 ns   +0.340 ns   +0.186 ns   +0.123 ns
+sample_data     setup   -1.170 ns  -0.876 ns  -0.295 ns   -0.157 ns   -0.102 ns
+sample_data     hold    2.111 ns   2.375 ns   -0.263 ns   -0.145 ns   -0.097 ns
+pkt_in_data     setup   -0.653 ns  -0.330 ns  -0.324 ns   -0.176 ns   -0.114 ns
+pkt_in_data     hold    2.990 ns   3.212 ns   -0.221 ns   -0.125 ns   -0.082 ns
+pkt_out_data    late    6.480 ns   6.765 ns   -0.285 ns   -0.152 ns   -0.096 ns
+pkt_out_data    early   4.809 ns   4.543 ns   +0.267 ns   +0.150 ns   +0.100 ns
+pkt_in_ready    late    5.882 ns   6.148 ns   -0.266 ns   -0.143 ns   -0.092 ns
+pkt_in_ready    early   5.829 ns   5.504 ns   +0.325 ns   +0.181 ns   +0.119 ns
 ==============  ======  =========  =========  ==========  ==========  ==========
 
-The revision's figures differ from these by at most 0.124 ns
-(pkt_out_data late at ss_100C_1v60, 5.770 and 6.021 ns), because its
-packet-out registers moved, and its differences by at most 5 ps. Every difference is optimistic, because write_timing_model leaves
-out the SDC's 5% derates. Without them the block's figures equal the
-models' on the input arcs and lie within 41 ps on the output arcs, whose
-models come from a seven-point load table and give early arrivals from the
-late arc. The check allows 50 ps there on every one of the 178 arcs. A
-top level that times the block through these models must therefore add
-the differences of the table as margin on the block's ports, or time the
-block from its netlist, SPEF and SDC.
+These are run 017's base views (``checks/arcs_CORNER.txt`` of the views
+folder). The revision's figures differ from these by at most 0.153 ns
+(pkt_out_data late at ss_100C_1v60, 6.627 and 6.918 ns), because its
+packet-out registers moved, and its differences by at most 7 ps. Every
+difference is optimistic, because write_timing_model leaves out the SDC's
+5% derates. Without them the block's figures equal the models' on the
+input arcs and lie within 41 ps on the output arcs (26 ps at tt, 19 ps
+at ff), whose models come from a seven-point load table and give early
+arrivals from the late arc. The check allows 50 ps there on every one of
+the 178 arcs. A top level that times the block through these models must
+therefore add the differences of the table as margin on the block's
+ports, or time the block from its netlist, SPEF and SDC.
 
 10.3 Estimates
 --------------

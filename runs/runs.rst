@@ -28,4 +28,6 @@ Run   Change                Stage       WNS ns   TNS ns    Hold ns  Overflow  DR
 014   closing run, fixes    repair 1    -2.156   --        -0.010   0         1      --         014-closing-run
 015   edge strips closed    sign-off    +0.420   0.00      +0.101   0         0      497,810    015-closing-run
 016   leaves parted         repair 2    -0.031   --        +0.103   0         --     --         016-release-run
+017   release run           sign-off    +0.625   0.00      +0.102   0         0      501,271    017-release-run
+017   I/O revision          sign-off    +0.270   0.00      +0.099   0         0      501,645    017-release-run
 ====  ====================  ==========  =======  ========  =======  ========  =====  =========  =====================
