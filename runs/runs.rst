@@ -30,4 +30,5 @@ Run   Change                Stage       WNS ns   TNS ns    Hold ns  Overflow  DR
 016   leaves parted         repair 2    -0.031   --        +0.103   0         --     --         016-release-run
 017   release run           sign-off    +0.625   0.00      +0.102   0         0      501,271    017-release-run
 017   I/O revision          sign-off    +0.270   0.00      +0.099   0         0      501,645    017-release-run
+018   registers kept        sign-off    +0.285   0.00      +0.105   0         0      501,410    018-eco-registers-kept
 ====  ====================  ==========  =======  ========  =======  ========  =====  =========  =====================

@@ -106,18 +106,25 @@ proc port_cells {pin} {
   }
 }
 
-# Each moved pin takes its port cells along: they go to the pin's new x and
-# keep their rows, while every other cell is locked. At most 40 of them may
-# be registers.
+# Each moved pin takes its port buffers along: they go to the pin's new x
+# and keep their rows, while every other cell is locked. The port registers
+# stay where they are. A register keeps its clock leaf, and the tree is
+# frozen, so a register moved with its pin drags its leaf's wire along: in
+# run 017 the packet-out registers moved 673 um west with their pins, the
+# wire of clknet_leaf_162_clk_regs and its neighbours followed them, and
+# 21 clock pins saw up to 266.61 ps of slew at tt_025C_1v80 (bar 150 ps),
+# where the base has none over. The wire from the register to its moved
+# port buffer is the repair stage's to buffer, within the revision's
+# 6.8 ns packet-out budget. At most 40 registers may move; none does.
 set movers {}
 set registers 0
 foreach pin $moved_pins {
   set box [[lindex [[$block findBTerm $pin] getBPins] 0] getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   foreach inst [port_cells $pin] {
+    if {[[$inst getMaster] isSequential]} continue
     lassign [$inst getLocation] x y
     dict set movers $inst [list [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $y]
-    if {[[$inst getMaster] isSequential]} { incr registers }
   }
 }
 puts "[dict size $movers] port cells move, $registers of them registers"

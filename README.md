@@ -102,10 +102,20 @@ at tt_025C_1v80, against 150 ps (pkt_out_data[0]'s register is the
 worst). Its port budgets are met (setup +0.270 ns, hold +0.099 ns), the
 frozen check passes (200 cells touched, bound 800; no clock buffer or
 gate changed), and its views pass their checks. The item stands in
-`signoff/pending` (`kohat_acq_eco:clocks`). Release 1.0 carries this
-miss: the registers must stay on their leaves, with only the port
-buffers moved to the new pins, and that change to `flow/scripts/eco.tcl`
-came after the run.
+`signoff/pending` (`kohat_acq_eco:clocks`) of release 1.0.
+
+Since release 1.0 the revision's script keeps the port registers on
+their leaves and in their places and moves only the port buffers to the
+new pins (`flow/scripts/eco.tcl`). Made so on run 017's final base, the
+revision passes the clocks group and every other group that measures it
+(run 018, `runs/018-eco-registers-kept.rst`: setup +0.285 ns, hold
++0.105 ns, 89 cells touched, no register moved); its verdict there was
+SIGNOFF FAIL only on the record group, since that run compared against
+the recorded figures of run 011 rather than writing its own, with the die
+area open. That run is not a whole `make signoff`, so the second table
+keeps run 017's figures; the `kohat_acq_eco:clocks` row is out of
+`signoff/pending` again, and the next whole run is what can sign the
+revision.
 
 Runs 015 and 016, which came before, are recorded in `runs/`: run 015
 left the clock slew at 157 ps on one wide leaf, which the parted leaves
