@@ -28,7 +28,12 @@ these notes come from run 017, the run of release 1.0
 it the base revision passes every sign-off group but the die area; the
 revision passes every group but the die area and the clock slew at
 tt_025C_1v80 of the packet-out port registers that it moved with their
-pins (266.61 ps against 150 ps on 21 clock pins, section 4).
+pins (266.61 ps against 150 ps on 21 clock pins, section 4). Since
+release 1.0 the revision's script keeps those registers in place on
+their leaves and moves only the port buffers; made so on run 017's base,
+the revision passes the clocks group (run 018,
+``runs/018-eco-registers-kept.rst``). Its views are not those of these
+notes, which stay release 1.0's until a whole run of that change.
 
 
 2. Ports and edges
@@ -308,8 +313,12 @@ kohat_acq_shift.sdc                 constraints of the scan shift mode
 kohat_acq_CORNER.lib                timing model at ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
 kohat_acq_CORNER.spef               parasitics at the same corners (max, nominal, min rules)
 base.pins, eco.pins                 the revision's pin order
-kohat_acq.touched                   revision only: the 141 cells that the late change added
-                                    (7), resized (40) or moved (94)
+kohat_acq.touched                   revision only: the cells that the late change added,
+                                    resized or moved (run 017: 200 cells; 84 added, 34
+                                    resized, 82 moved), a line each with the name, the
+                                    revision's master and the change; since release 1.0 also
+                                    the master and place in the base and the place in the
+                                    revision, in um
 checks/report.txt                   the checks of section 10.1
 ==================================  ============================================================
 

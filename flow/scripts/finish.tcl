@@ -34,24 +34,34 @@ if {[info exists ::env(FINISH_BASE_CELLS)]} {
     }
   }
   close $file
+  # One line a cell: its name, the change, and its master and place (um,
+  # lower left) in the base and in the revision; an added cell has no base
+  # master or place ("-").
   set report [open $stem.touched w]
-  puts $report "# cell master change, of the revision against the base database"
+  puts $report "# cell change base_master base_x base_y master x y, of the revision against the base database (um)"
   set counts {added 0 resized 0 moved 0}
+  set dbu [$block getDefUnits]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {[regexp {__(fill|decap)_} $master]} continue
+    set was {- - -}
+    if {[dict exists $base $name]} {
+      lassign [dict get $base $name] base_master base_x base_y
+      set was [list $base_master [expr {$base_x / double($dbu)}] [expr {$base_y / double($dbu)}]]
+    }
     if {![dict exists $base $name]} {
       set change added
-    } elseif {[lindex [dict get $base $name] 0] ne $master} {
+    } elseif {$base_master ne $master} {
       set change resized
-    } elseif {[lrange [dict get $base $name] 1 2] ne [$inst getLocation]} {
+    } elseif {[list $base_x $base_y] ne [$inst getLocation]} {
       set change moved
     } else {
       continue
     }
     dict incr counts $change
-    puts $report [list $name $master $change]
+    lassign [$inst getLocation] x y
+    puts $report [list $name $change {*}$was $master [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   }
   close $report
   puts "touched cells: $counts"
