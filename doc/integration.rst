@@ -151,8 +151,8 @@ ff_n40C_1v95    1.384 ns    1.228 ns   1.554 ns   0.326 ns  1.470 ns
 ==============  ==========  =========  =========  ========  ===========
 
 The revision keeps the base's tree: no clock buffer or gate changes.
-In run 017 it moved the 33 packet-out port registers with their pins,
-673 um west, and the wires of their clock leaves followed them, so those
+In run 017 it moved the 33 packet-out port registers to their new pins,
+up to 673 um west, and the wires of their clock leaves followed them, so those
 registers' clock pins see up to 266.61 ps of slew at tt_025C_1v80 (the
 sign-off bar is 150 ps) and arrive later than in the base; the
 revision's own clock report is ``reports/clock_eco.rpt`` of the run.

@@ -3,7 +3,7 @@ Run 018: the I/O revision with its port registers kept in place
 ==============================================================
 
 Run 017's I/O revision failed the clocks group: it moved the 33
-packet-out port registers 673 um west with their pins, each kept its
+packet-out port registers to their new pins, up to 673 um west, each kept its
 clock leaf under the frozen tree, and the leaves' wires followed, so 21
 register clock pins saw up to 266.61 ps of slew at tt_025C_1v80 against
 150 ps (``runs/017-release-run.rst``). This run remakes the revision on

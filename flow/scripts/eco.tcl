@@ -110,7 +110,7 @@ proc port_cells {pin} {
 # and keep their rows, while every other cell is locked. The port registers
 # stay where they are. A register keeps its clock leaf, and the tree is
 # frozen, so a register moved with its pin drags its leaf's wire along: in
-# run 017 the packet-out registers moved 673 um west with their pins, the
+# run 017 the packet-out registers moved to their pins, up to 673 um, the
 # wire of clknet_leaf_162_clk_regs and its neighbours followed them, and
 # 21 clock pins saw up to 266.61 ps of slew at tt_025C_1v80 (bar 150 ps),
 # where the base has none over. The wire from the register to its moved

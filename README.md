@@ -95,8 +95,8 @@ stand in `signoff/pending` with their cause.
 
 The I/O revision, remade on that base by script, passes every group but
 two: the die area, which it keeps from the base, and the clocks group.
-Its revision moved the 33 packet-out port registers 673 um west with
-their pins, and each kept its clock leaf under the frozen tree, so the
+Its revision moved the 33 packet-out port registers to their new pins,
+up to 673 um west (pkt_out_data[0]'s), and each kept its clock leaf under the frozen tree, so the
 leaves' wires followed them; 21 clock pins see up to 266.61 ps of slew
 at tt_025C_1v80, against 150 ps (pkt_out_data[0]'s register is the
 worst). Its port budgets are met (setup +0.270 ns, hold +0.099 ns), the
@@ -210,6 +210,13 @@ them:
   the die edge, for the unused ports' pins there; a long net can still
   take that lane, and legalization moved 21 cells more than 50 um
   (at most 438 um) from their place at global routing in run 017.
+- The output ports' registers are not at their pins in the base: on run
+  017's final database the 33 packet-out registers stand 113 to 1,045 um
+  (Manhattan) from their pins, and pkt_in_ready's 445 um (a probe of the
+  database, not a check of the project). The port budgets are met with
+  that wire. The architecture's plan put port flops at the pins; the
+  placer drew these toward their logic, and no stage holds them, as one
+  holds the SRAM pin registers.
 - At scales well above 1 an arrival within about half a lag of a block
   boundary can be reported by two consecutive blocks
   (`doc/design_review.rst`, case A).
