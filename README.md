@@ -95,9 +95,9 @@ stand in `signoff/pending` with their cause.
 
 The I/O revision, remade on that base by script, passes every group but
 two: the die area, which it keeps from the base, and the clocks group.
-Its revision moved the 33 packet-out port registers to their new pins,
-up to 673 um west (pkt_out_data[0]'s), and each kept its clock leaf under the frozen tree, so the
-leaves' wires followed them; 21 clock pins see up to 266.61 ps of slew
+Its script moved the 33 packet-out port registers to their new pins, up
+to 673 um west (pkt_out_data[0]'s), and each kept its clock leaf under
+the frozen tree, so the leaves' wires followed them; 21 clock pins see up to 266.61 ps of slew
 at tt_025C_1v80, against 150 ps (pkt_out_data[0]'s register is the
 worst). Its port budgets are met (setup +0.270 ns, hold +0.099 ns), the
 frozen check passes (200 cells touched, bound 800; no clock buffer or
