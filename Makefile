@@ -31,7 +31,8 @@ SOURCES_synth         := design.json $(RTL_FILES) $(SCRIPTS)/synth.tcl flow/conf
 SOURCES_scan          := $(SCRIPTS)/scan.tcl $(COMMON) flow/config.mk
 SOURCES_floorplan     := $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/tables.tcl $(MACRO_TABLE) $(PIN_ORDER) $(COMMON) flow/config.mk
 SOURCES_pdn           := $(SCRIPTS)/pdn.tcl $(COMMON) flow/config.mk
-SOURCES_global_place  := $(SCRIPTS)/global_place.tcl $(SDC_FUNC) $(SDC_SHIFT) $(COMMON) flow/config.mk
+SOURCES_global_place  := $(SCRIPTS)/global_place.tcl $(SCRIPTS)/ports.tcl $(SCRIPTS)/tables.tcl $(SDC_FUNC) $(SDC_SHIFT) \
+                         $(COMMON) flow/config.mk
 SOURCES_detail_place  := $(SCRIPTS)/detail_place.tcl $(COMMON) flow/config.mk
 
 # Each stage logs under logs/ and fails the build on a tool error.

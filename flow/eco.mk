@@ -9,6 +9,9 @@ export ECO_BUDGETS   = sample_budget 5.6 packet_in_budget 6.25 packet_out_budget
 
 ECO := $(BUILD)/eco/$(DESIGN)
 
+# Placement holds each port register within reach of its slot in both orders.
+SOURCES_global_place += $(ECO_PIN_ORDER)
+
 SOURCES_eco := $(SCRIPTS)/eco.tcl $(SCRIPTS)/route_eco.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/tables.tcl $(SDC_FUNC) $(COMMON) \
                $(ECO_PIN_ORDER) flow/config.mk flow/eco.mk
 

@@ -183,6 +183,49 @@ if {[llength $distances] == 0} {
     [format "%d pins, mean %.0f um, worst %.0f um (%s), against 100 um" [llength $distances] $mean $worst $farthest]
 }
 
+# ---------------------------------------------------------------- port registers
+# Distance from each pin of the sample stream and the packet links to its
+# registers (flow/scripts/ports.tcl), with the pins where this database has
+# them.
+source flow/scripts/ports.tcl
+set lost {}
+set held {}
+set by_link {}
+set worst 0.0
+set farthest ""
+dict for {port registers} [port_registers $block] {
+  if {[llength $registers] == 0} {
+    lappend lost $port
+    continue
+  }
+  lassign [pin_centre $block $port] pin_x pin_y
+  regexp {^(sample|pkt_in|pkt_out)_} $port -> link
+  foreach register $registers {
+    set box [$register getBBox]
+    set distance [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]]
+    if {$distance > $worst} {
+      set worst $distance
+      set farthest "[$register getName] at $port"
+    }
+    dict lappend by_link $link $distance
+    dict set held $register 1
+  }
+}
+if {[llength $lost]} {
+  result port_register_distance 0 "no register found for [join [lrange $lost 0 4] ", "]"
+} elseif {[dict size $held] == 0} {
+  result port_register_distance 0 "no port register found"
+} else {
+  set links {}
+  dict for {link values} $by_link {
+    lappend links [format "%s mean %.0f worst %.1f" $link \
+      [expr {[::tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+  }
+  result port_register_distance [expr {$worst <= 100.0}] \
+    [format "%d registers, worst %.1f um (%s) against 100 um, %s um" \
+      [dict size $held] $worst $farthest [join $links ", "]]
+}
+
 # ---------------------------------------------------------------- keep-outs
 # No row reaches into a macro's halo, so no legal cell can. Cells are held to
 # the halos once they are legalized; global placement still overlaps them.

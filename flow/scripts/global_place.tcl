@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/scripts/load.tcl
+source flow/scripts/tables.tcl
 
 load_checkpoint 4_pdn
 check_constraints
@@ -66,11 +67,127 @@ foreach macro [$block getInsts] {
 }
 puts "[llength $pin_registers] SRAM pin registers placed at their macros"
 
+# ---------------------------------------------------------------- port registers
+# Every port register is held on the rows nearest to its pins: the pin as the
+# floorplan placed it, and its slot in the revision's order, since the
+# revision moves only the port buffers. A packet-out register then stands
+# between its two slots, 86.5 um apart. Registers whose pins lie farthest
+# apart take their places first, each on the free sites that bring its
+# farthest pin nearest.
+source flow/scripts/ports.tcl
+
+set revision [pin_locations $::env(ECO_PIN_ORDER) $block]
+set pins_of {}
+dict for {port registers} [port_registers $block] {
+  if {[llength $registers] == 0} {
+    error "port $port reaches no register"
+  }
+  lassign [dict get $revision $port] x y
+  set slot [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+  foreach register $registers {
+    if {$register in $pin_registers} continue
+    dict lappend pins_of $register [pin_centre $block $port] $slot
+  }
+}
+
+proc farthest_pin {pins x y} {
+  set farthest 0
+  foreach pin $pins {
+    lassign $pin pin_x pin_y
+    set farthest [expr {max($farthest, abs($x - $pin_x) + abs($y - $pin_y))}]
+  }
+  return $farthest
+}
+
+# Rows within 100 um of the north edge, where the pins are, with the spans
+# that placed cells (tap cells, SRAM pin registers) already take.
+set north [[$block getDieArea] yMax]
+set reach [expr {round(100.0 * $dbu)}]
+set taken {}
+foreach row [$block getRows] {
+  if {$north - [[$row getBBox] yMax] <= $reach} {
+    dict set taken $row {}
+  }
+}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach row [dict keys $taken] {
+    set row_box [$row getBBox]
+    if {[$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin] &&
+        [$box xMin] < [$row_box xMax] && [$box xMax] > [$row_box xMin]} {
+      dict lappend taken $row [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+
+# The free site nearest to x on a row that holds a cell of this width.
+proc nearest_free {row width x} {
+  global taken
+  set box  [$row getBBox]
+  set site [[$row getSite] getWidth]
+  set edge [$box xMin]
+  set best ""
+  foreach span [concat [lsort -integer -index 0 [dict get $taken $row]] [list [list [$box xMax] [$box xMax]]]] {
+    lassign $span start end
+    set first [expr {$edge + (($site - ($edge - [$box xMin]) % $site) % $site)}]
+    set last  [expr {$start - $width - ($start - $width - [$box xMin]) % $site}]
+    if {$last >= $first} {
+      set place [expr {min(max($x, $first), $last)}]
+      set place [expr {$place - ($place - [$box xMin]) % $site}]
+      if {$best eq "" || abs($place - $x) < abs($best - $x)} { set best $place }
+    }
+    set edge [expr {max($edge, $end)}]
+  }
+  return $best
+}
+
+set spans {}
+dict for {register pins} $pins_of {
+  set xs [lmap pin $pins {lindex $pin 0}]
+  lappend spans [list $register [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+}
+set worst 0.0
+foreach entry [lsort -decreasing -command {apply {{a b} {
+    expr {([lindex $a 2] - [lindex $a 1]) - ([lindex $b 2] - [lindex $b 1])}}}} $spans] {
+  lassign $entry register west east
+  set pins   [dict get $pins_of $register]
+  set width  [[$register getMaster] getWidth]
+  set height [[$register getMaster] getHeight]
+  set centre [expr {($west + $east) / 2 - $width / 2}]
+  set best ""
+  foreach row [dict keys $taken] {
+    set x [nearest_free $row $width $centre]
+    if {$x eq ""} continue
+    set y [[$row getBBox] yMin]
+    set distance [farthest_pin $pins [expr {$x + $width / 2}] [expr {$y + $height / 2}]]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $row $x $y]
+    }
+  }
+  if {$best eq ""} {
+    error "no free site for port register [$register getName]"
+  }
+  lassign $best distance row x y
+  $register setOrient [$row getOrient]
+  $register setLocation $x $y
+  $register setPlacementStatus FIRM
+  dict lappend taken $row [list $x [expr {$x + $width}]]
+  set worst [expr {max($worst, $distance / double($dbu))}]
+}
+puts [format "%d port registers placed at their pins, farthest pin %.1f um away" [dict size $pins_of] $worst]
+
 # ---------------------------------------------------------------- place
 global_placement -timing_driven \
   -density $::env(PLACE_DENSITY)
 
-# The legalizer moves the pin registers onto rows.
+# The legalizer moves the SRAM pin registers onto rows. The port registers
+# stand on legal sites already and stay FIRM to the end of the flow, since
+# every legalization moves PLACED cells to make room for new ones. Released
+# here, 30 of them moved up to 14 um in detail_place.tcl. Released after it,
+# 91 had moved by global routing, around the leaf buffers and dummy loads of
+# the clock tree, and pkt_out_data[20]'s register stood 136 um from the
+# pkt_out_ready pin.
 foreach register $pin_registers {
   $register setPlacementStatus PLACED
 }

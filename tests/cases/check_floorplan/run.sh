@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run.sh : floorplan check on the placed design and on three bad inputs
+# run.sh : floorplan check on the placed design and on four bad inputs
 # ============================================================================
 set -u
 cd "$(dirname "$0")/../../.."
@@ -48,6 +48,11 @@ CHECK_DATABASE="$database" MOVED_DATABASE="$scratch/moved.odb" \
   openroad -exit -no_init $here/move_register.tcl > "$scratch/move.log" 2>&1
 expect moved_register 1 "FAIL pin_register_distance" \
   env CHECK_DATABASE="$scratch/moved.odb" $check
+
+CHECK_DATABASE="$database" MOVED_DATABASE="$scratch/moved_port.odb" \
+  openroad -exit -no_init $here/move_port_register.tcl > "$scratch/move_port.log" 2>&1
+expect moved_port_register 1 "FAIL port_register_distance" \
+  env CHECK_DATABASE="$scratch/moved_port.odb" $check
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
