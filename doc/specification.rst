@@ -450,8 +450,9 @@ wrapper, at the roots of the branches of the resampler, the FFT engine
 and the peak engine. Their SCE input is tied to ``scan_en``, so every gate
 is open during shift. The SRAM clocks are not gated, because memory
 packets can reach every macro while the engine is idle. One clock tree
-serves every register and macro clock pin, with its root near the middle
-of the die.
+serves every register and the twelve macro clock pins in use (``clk0`` of
+every macro and ``clk1`` of the working banks), with its root near the
+middle of the die.
 
 
 6. Memories
@@ -482,6 +483,19 @@ working banks port 0 takes the writes of the resampler and the FFT engine,
 and port 1 the reads of the FFT engine and the magnitude unit. A stream
 write wins over a resampler read and over the load bus on a ring bank
 (section 4.3 and section 4.5).
+
+On the eight macros that use port 0 alone, the wrapper ties ``csb1`` and
+``clk1`` high and ``addr1`` to 0, so their ``clk1`` pins are not on the
+clock tree. The clock of an unused port must be tied high and never low.
+In the kit's netlists of both macros (subcircuit ``control_logic_r`` in
+``sky130_sram_2kbyte_1rw1r_32x512_8.spice`` and
+``sky130_sram_1kbyte_1rw1r_32x256_8.spice``) the port-1 wordline enable
+``wl_en`` is the inverted clock ANDed with a chip select that a flop
+clocked by ``clk1`` holds. With ``clk1`` low and never clocked, ``wl_en``
+follows that flop's power-up state and can hold a port-1 wordline on.
+With ``clk1`` high, ``wl_en`` and the sense enable ``s_en`` stay low. The
+macros' Verilog models and LVS with the macros as black boxes cannot show
+this.
 
 
 7. Schedule and throughput

@@ -107,6 +107,13 @@ module sram_wrapper #(
   logic [31:0] dout0;
   logic [31:0] dout1;
 
+  // The clk1 pin of an unused port is tied high, which also keeps it off the
+  // clock tree. It must not be tied low, because control_logic_r in the
+  // kit's netlists (sky130_sram_2kbyte_1rw1r_32x512_8.spice and
+  // sky130_sram_1kbyte_1rw1r_32x256_8.spice) drives wl_en from the inverted
+  // clk1 and a chip select held in a flop clocked by clk1. A low clk1 that
+  // never toggles leaves wl_en at that flop's power-up state, which can hold
+  // a port-1 wordline on.
   if (ROWS == 512) begin : g_2kbyte
     sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
       .clk0   (clk),
@@ -116,7 +123,7 @@ module sram_wrapper #(
       .addr0  (addr0_q),
       .din0   (din0_q),
       .dout0  (dout0),
-      .clk1   (clk),
+      .clk1   (DUAL ? clk : 1'b1),
       .csb1   (csb1_q),
       .addr1  (addr1_q),
       .dout1  (dout1)
@@ -130,7 +137,7 @@ module sram_wrapper #(
       .addr0  (addr0_q),
       .din0   (din0_q),
       .dout0  (dout0),
-      .clk1   (clk),
+      .clk1   (DUAL ? clk : 1'b1),
       .csb1   (csb1_q),
       .addr1  (addr1_q),
       .dout1  (dout1)
