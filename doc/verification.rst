@@ -141,3 +141,70 @@ or more that the interface requires, so state that only a shorter reset
 would leave behind is not tested. The case files do not drive the transforms into saturation or the
 plane shift to its extremes. Unknown values are only seen by a four-state
 simulator, because Verilator has two states.
+
+4. Results after the SRAM clock tie-off
+=======================================
+
+Commit 8bdcb4d ties ``clk1`` of the eight single-port macros high in the
+SRAM wrapper. The RTL verification was run again on it, without the layout
+flow, in a build folder of its own and with two cores for every job. The
+sign-off command ran with ``-j 2`` and an ``--out`` folder for each group.
+The next table gives each result beside that of release 1.0 (run 017).
+Times are wall-clock times.
+
+============  =====================================  =====================================  ======
+Check         Release 1.0                            Commit 8bdcb4d                         Time
+============  =====================================  =====================================  ======
+synthesis     47,899 cells without the macros        47,899 cells without the macros        46 s
+                                                     (47,909 with them), 6,379 flops,
+                                                     2,808,428 um2; the netlist equals
+                                                     that of the commit before, except
+                                                     the eight ``clk1`` pins, which are
+                                                     on the ``conb_1`` HI net with
+                                                     ``csb1``
+early, on     not run on this netlist                lock, sdc, constrained, exceptions     31 s
+synthesis                                            pass; 16,513 timed endpoints, 8
+                                                     exceptions, 2,796 excepted
+                                                     endpoints, the same as the netlist
+                                                     before the change
+lock, design  pass                                   pass (3 and 14 items)                  532 s
+bench         12 runs pass, 91,071 cycles a block    12 runs pass, 91,071 cycles a block
+coverage      pass (3 of 3 items)                    pass, lines 98.78% (1,625 of 1,645),
+                                                     branches 97.97% (771 of 787)
+mutants       30 of 30 caught (2 more                30 of 30 caught (2 more
+              equivalent), 18 of 20 in control       equivalent), 18 of 20 in control,
+                                                     the same two survivors
+gatesim       pass on the synthesized and the        synthesized netlist: 12 runs pass      259 s
+              final netlist                          from 3 random starts and all ones,
+                                                     91,071 cycles a block; final
+                                                     netlist: error, no final database
+rtl           pass; 186 of 19,745 compare points     error, no final database               1 s
+              on random cycles only
+rtl, on the   not run                                pass (7 of 7 items); 6,236 of 6,420    265 s
+synthesized                                          registers, 35 outputs and 582 macro
+netlist                                              inputs proved; 184 of 19,745 compare
+                                                     points on random cycles only
+model tests   pass                                   18 passed                              1 s
+case check    pass                                   13 cases match                         5 s
+unit benches  pass                                   FFT 9 cases, magnitude 15 runs,        74 s
+                                                     resampler 14 cases at 2, 3 and 4
+                                                     columns, peak engine 60 cases,
+                                                     control and sequencer pass
+four-state    control outputs known from cycle 3     control outputs known from cycle 3,    1 s
+simulation                                           output equal to that of the commit
+                                                     before
+============  =====================================  =====================================  ======
+
+The function groups (lock, design, bench, coverage and mutants) ran as one
+job of 532 s. The ``rtl`` row on the synthesized netlist used a database
+made by reading the synthesized netlist into OpenROAD and linking it, with
+no floorplan or placement, given to the command through ``-D layout``. It
+is not the check that sign-off needs, which compares the final netlist.
+
+Two checks failed because they could not run. ``gatesim`` on the final
+netlist and ``rtl`` need the final database, and no layout was built for
+this commit. The flow through global placement and the early check on the
+placed database (``make ci-flow`` and ``make early``) were not run either.
+Whether the clock tree leaves the eight ``clk1`` pins out, the clock slew
+at the remaining macro clock pins, and the routing of the longer tie net
+are therefore unchecked until the next whole ``make signoff``.
