@@ -44,7 +44,7 @@ endef
 SHELL := /bin/bash
 
 .PHONY: all synth scan floorplan pdn global-place place report picture groute do-% \
-        ci-flow check-modes check-floorplan test-check-floorplan clean-flow
+        ci-flow check-modes check-floorplan test-check-floorplan test-check-constraints clean-flow
 
 all: place
 
@@ -123,6 +123,9 @@ check-floorplan: $(BUILD)/5_global_place.odb
 test-check-floorplan: $(BUILD)/5_global_place.odb
 	tests/cases/check_floorplan/run.sh $(BUILD)/5_global_place.odb
 
+test-check-constraints: $(BUILD)/5_global_place.odb
+	tests/cases/check_constraints/run.sh $(BUILD)/5_global_place.odb
+
 # The flow through global placement, which stops on an unconstrained endpoint,
 # an unmatched constraint, an illegal macro or an unconnected supply, then
 # both modes' constraints, the floorplan check and that check's own test.
@@ -130,6 +133,7 @@ ci-flow: $(BUILD)/5_global_place.odb
 	$(MAKE) check-modes
 	$(MAKE) check-floorplan
 	$(MAKE) test-check-floorplan
+	$(MAKE) test-check-constraints
 
 # One stage on the checkpoints as they stand, without remaking the earlier ones.
 do-%:

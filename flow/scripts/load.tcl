@@ -52,13 +52,29 @@ proc read_flow_sdc {} {
 }
 
 # Stops on endpoints without a constraint, unclocked registers and loops.
+# A register clock pin that is held at a constant is not a clock pin in
+# use: the second-port clocks of the single-port SRAMs are tied high in the
+# wrapper (rtl/sram_wrapper.sv), and check_setup still lists them as
+# unclocked. Those, and only those, are let through, each by its logic value.
 proc check_constraints {} {
   utl::teeStringBegin
   check_setup -verbose -unconstrained_endpoints -no_clock -loops -multiple_clock -generated_clocks
   set text [string trim [utl::teeStringEnd]]
-  if {$text ne ""} {
+  if {$text eq ""} {
+    return
+  }
+  set lines [split $text "\n"]
+  if {![regexp {^Warning: There (?:are|is) ([0-9]+) unclocked register/latch pins?\.$} [lindex $lines 0] -> count]
+      || $count != [llength $lines] - 1} {
     error "check_setup is not clean"
   }
+  foreach line [lrange $lines 1 end] {
+    set pin [get_pins -quiet [string trim $line]]
+    if {[llength $pin] != 1 || [sta::pin_sim_logic_value $pin] ni {0 1}} {
+      error "check_setup is not clean: [string trim $line] has no clock and no constant value"
+    }
+  }
+  puts "check_setup: $count register clock pins held at a constant, none else"
 }
 
 # Stops on a supply net whose grid or pins are not all connected. Before
