@@ -57,7 +57,8 @@ unit:
 # From a clean checkout: every stage of the base revision to GDS and its
 # views; then the whole command on the base revision while the I/O revision
 # is built on it, and the whole command on that; then the project's own
-# checks on both routed designs. The verdicts are the last lines of the two
+# checks on both routed designs, the checks of both revisions' views among
+# them. The verdicts are the last lines of the two
 # sign-off logs. Each run writes its figures to runs/signoff.csv (--record),
 # which is committed with the run's record.
 ECO_CONFIG := signoff/kohat_acq_eco.toml
@@ -65,20 +66,20 @@ ECO_CONFIG := signoff/kohat_acq_eco.toml
 .PHONY: signoff-base signoff-eco signoff-checks
 
 signoff:
-	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory view-files
 	$(MAKE) --no-print-directory -j2 signoff-base signoff-eco
 	$(MAKE) --no-print-directory signoff-checks
 
-signoff-base: views
+signoff-base: view-files
 	@mkdir -p $(BUILD)/logs
 	-signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record 2>&1 | tee $(BUILD)/logs/signoff.log
 
-signoff-eco: eco-views
+signoff-eco: eco-view-files
 	@mkdir -p $(BUILD)/logs
 	-signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --record 2>&1 | tee $(BUILD)/logs/signoff_eco.log
 
 # Every check runs, and the last line counts those that passed and failed.
-SIGNOFF_CHECKS := clock-report clock-report-eco scan-shift-sim four-state-sim test-backend-checks \
+SIGNOFF_CHECKS := views eco-views clock-report clock-report-eco scan-shift-sim four-state-sim test-backend-checks \
                   final-floorplan eco-floorplan
 
 signoff-checks:

@@ -15,9 +15,10 @@ ECO_VIEWS := $(BUILD)/eco/views_out
 
 SOURCES_views_out := $(SCRIPTS)/views_out.tcl $(SDC_FUNC) $(SDC_FUNC_SCAN) $(SDC_SHIFT) flow/views.mk
 
-# view_files,FOLDER: every view of one revision
+# view_files,FOLDER: every view of one revision; each corner has a max
+# model for setup and a min model for hold.
 view_files = $(addprefix $(1)/$(DESIGN),.gds .lef .v _pg.v _func.sdc _shift.sdc \
-               $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+               $(foreach corner,$(VIEW_CORNERS),_$(corner)_max.lib _$(corner)_min.lib _$(corner).spef))
 
 # write_view,PART,STEM,FOLDER,BUDGETS,LOG: one session of views_out.tcl
 define write_view
@@ -30,7 +31,15 @@ endef
 # two netlists against each other, the SDCs read alone and the model arcs
 # against the block; the report is kept only when every check passes.
 VIEW_CHECKS := scripts/check_views.sh scripts/check_lef.tcl scripts/check_netlists.py scripts/check_sdc.tcl \
-               scripts/view_arcs.tcl
+               scripts/view_arcs.tcl scripts/compare_arcs.py
+
+# write_pair,FOLDER,CORNER,LOG: the corner's max and min models from its
+# plain model
+SOURCES_model_pair := flow/scripts/model_pair.sh flow/scripts/model_pair.py scripts/view_arcs.tcl
+define write_pair
+	@mkdir -p $(BUILD)/logs
+	flow/scripts/model_pair.sh $(1) $(2) > $(BUILD)/logs/$(3).log 2>&1 || { tail -20 $(BUILD)/logs/$(3).log; false; }
+endef
 
 define check_views
 	@mkdir -p $(BUILD)/logs
@@ -39,7 +48,12 @@ define check_views
 	grep -E "^(PASS|FAIL)" $(1)/checks/report.txt
 endef
 
-.PHONY: views eco-views
+.PHONY: views eco-views view-files eco-view-files
+
+# The views alone, without their checks, which make signoff runs among its
+# own checks so that a view check that fails stops no sign-off run.
+view-files: $(call view_files,$(VIEWS_OUT)) $(VIEWS_OUT)/base.pins
+eco-view-files: $(call view_files,$(ECO_VIEWS)) $(ECO_VIEWS)/eco.pins $(ECO_VIEWS)/$(DESIGN).touched
 
 # ---------------------------------------------------------------- base revision
 views: $(call view_files,$(VIEWS_OUT)) $(VIEWS_OUT)/base.pins $(VIEWS_OUT)/checks/report.txt
@@ -50,8 +64,11 @@ $(VIEWS_OUT)/$(DESIGN).lef $(VIEWS_OUT)/$(DESIGN).v $(VIEWS_OUT)/$(DESIGN)_pg.v 
 $(VIEWS_OUT)/$(DESIGN)_%.sdc: $(FINAL).odb $(call stamp,views_out)
 	$(call write_view,$*,$(FINAL),$(VIEWS_OUT),,views_out_$*)
 
-$(VIEWS_OUT)/$(DESIGN)_%.lib $(VIEWS_OUT)/$(DESIGN)_%.spef: $(FINAL).odb $(VIEWS_OUT)/$(DESIGN)_func.sdc $(call stamp,views_out)
+$(VIEWS_OUT)/checks/$(DESIGN)_%_plain.lib $(VIEWS_OUT)/$(DESIGN)_%.spef: $(FINAL).odb $(VIEWS_OUT)/$(DESIGN)_func.sdc $(call stamp,views_out)
 	$(call write_view,$*,$(FINAL),$(VIEWS_OUT),,views_out_$*)
+
+$(VIEWS_OUT)/$(DESIGN)_%_max.lib $(VIEWS_OUT)/$(DESIGN)_%_min.lib: $(VIEWS_OUT)/checks/$(DESIGN)_%_plain.lib $(VIEWS_OUT)/$(DESIGN).v $(call stamp,model_pair)
+	$(call write_pair,$(VIEWS_OUT),$*,model_pair_$*)
 
 $(VIEWS_OUT)/$(DESIGN).gds: $(FINAL).gds
 	@mkdir -p $(@D)
@@ -75,8 +92,11 @@ $(ECO_VIEWS)/$(DESIGN).lef $(ECO_VIEWS)/$(DESIGN).v $(ECO_VIEWS)/$(DESIGN)_pg.v 
 $(ECO_VIEWS)/$(DESIGN)_%.sdc: $(ECO).odb $(call stamp,views_out)
 	$(call write_view,$*,$(ECO),$(ECO_VIEWS),$(ECO_BUDGETS),views_out_eco_$*)
 
-$(ECO_VIEWS)/$(DESIGN)_%.lib $(ECO_VIEWS)/$(DESIGN)_%.spef: $(ECO).odb $(ECO_VIEWS)/$(DESIGN)_func.sdc $(call stamp,views_out)
+$(ECO_VIEWS)/checks/$(DESIGN)_%_plain.lib $(ECO_VIEWS)/$(DESIGN)_%.spef: $(ECO).odb $(ECO_VIEWS)/$(DESIGN)_func.sdc $(call stamp,views_out)
 	$(call write_view,$*,$(ECO),$(ECO_VIEWS),$(ECO_BUDGETS),views_out_eco_$*)
+
+$(ECO_VIEWS)/$(DESIGN)_%_max.lib $(ECO_VIEWS)/$(DESIGN)_%_min.lib: $(ECO_VIEWS)/checks/$(DESIGN)_%_plain.lib $(ECO_VIEWS)/$(DESIGN).v $(call stamp,model_pair)
+	$(call write_pair,$(ECO_VIEWS),$*,model_pair_eco_$*)
 
 $(ECO_VIEWS)/$(DESIGN).gds: $(ECO).gds
 	@mkdir -p $(@D)

@@ -2,21 +2,29 @@
 # view_arcs.tcl : port arcs of a timing model or of the block
 # ============================================================================
 
-# Run by sta -no_init, once with ARC_SIDE=model on the timing model in a
+# Run by sta -no_init, once with ARC_SIDE=model on a timing model in a
 # wrapper and once with ARC_SIDE=block on the netlist, its SPEF and the SDC
 # that the model was written from. Each side writes ARC_OUT, one line for
-# each port bit and arc, in ns, with and without the SDC's derates:
+# each port bit, arc and edge of the data at the port, in ns, with and
+# without the SDC's derates:
 #   setup  t_su  latest arrival at the port before the capture edge
 #   hold   t_h   earliest arrival at the port after the launch edge
 #   late   clock to output, latest arrival at the port
 #   early  clock to output, earliest arrival at the port
-# Arrivals count from the clock edge at the clk port.
+# Arrivals count from the clock edge at the clk port. The block side adds
+# two lines for the clock tree, tree_late and tree_early: the latest late
+# and the earliest early arrival of the rising clock at a register's clock
+# pin, which a model carries as max_ and min_clock_tree_path on clk.
 set side    $::env(ARC_SIDE)
 set netlist $::env(ARC_NETLIST)
 set design  $::env(DESIGN)
 
-set inputs  {sample_data pkt_in_data}
-set outputs {pkt_out_data pkt_in_ready}
+# Every data port of the two links and the sample input. rst_n is bounded
+# by a maximum delay from its pin rather than timed against the clock, and
+# the scan ports are held by case analysis in the functional SDC, so the
+# models carry no arcs on them that this comparison could time.
+set inputs  {sample_data sample_valid pkt_in_data pkt_in_valid pkt_out_ready}
+set outputs {pkt_out_data pkt_out_valid pkt_in_ready sample_ready}
 
 # ---------------------------------------------------------------- design
 foreach lib $::env(ARC_LIBS) {
@@ -97,12 +105,13 @@ if {$side eq "model"} {
 set period [get_property [get_clocks clk] period]
 
 # Arrival at the port, arrival at the end and slack of the worst path from
-# or to a port. A path from an input port with a reference pin starts with
-# that pin's clock path, so the port's own point is sought.
-proc ends {direction port delay} {
-  set paths [find_timing_paths $direction $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+# or to a port with the data at the port on one edge. A path from an input
+# port with a reference pin starts with that pin's clock path, so the port's
+# own point is sought.
+proc ends {direction port edge delay} {
+  set paths [find_timing_paths -${edge}_$direction $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
   if {[llength $paths] == 0} {
-    error "no $delay path $direction [get_full_name $port]"
+    error "no $delay path ${edge}_$direction [get_full_name $port]"
   }
   set points [get_property [lindex $paths 0] points]
   set start ""
@@ -114,29 +123,50 @@ proc ends {direction port delay} {
     }
   }
   if {$start eq ""} {
-    error "the $delay path $direction [get_full_name $port] does not pass it"
+    error "the $delay path ${edge}_$direction [get_full_name $port] does not pass it"
   }
   list $start [get_property [lindex $points end] arrival] [get_property [lindex $paths 0] slack]
 }
 
-# {port arc} -> ns, for the four arcs of every checked port bit.
+# {port arc edge} -> ns, for the four arcs of every checked port bit on
+# both edges, and on the block side the clock tree's two figures.
 proc figures {} {
   set found {}
   foreach bus $::inputs {
     foreach port [get_ports $bus*] {
-      lassign [ends -from $port max] start arrival slack
-      dict set found [list [get_full_name $port] setup] [expr {$::period - $start - $slack}]
-      lassign [ends -from $port min] start arrival slack
-      dict set found [list [get_full_name $port] hold] [expr {$start - $slack}]
+      foreach edge {rise fall} {
+        lassign [ends from $port $edge max] start arrival slack
+        dict set found [list [get_full_name $port] setup $edge] [expr {$::period - $start - $slack}]
+        lassign [ends from $port $edge min] start arrival slack
+        dict set found [list [get_full_name $port] hold $edge] [expr {$start - $slack}]
+      }
     }
   }
   foreach bus $::outputs {
     foreach port [get_ports $bus*] {
-      lassign [ends -to $port max] start arrival slack
-      dict set found [list [get_full_name $port] late] $arrival
-      lassign [ends -to $port min] start arrival slack
-      dict set found [list [get_full_name $port] early] $arrival
+      foreach edge {rise fall} {
+        lassign [ends to $port $edge max] start arrival slack
+        dict set found [list [get_full_name $port] late $edge] $arrival
+        lassign [ends to $port $edge min] start arrival slack
+        dict set found [list [get_full_name $port] early $edge] $arrival
+      }
     }
+  }
+  if {$::side eq "block"} {
+    set latest ""
+    set earliest ""
+    foreach pin [all_registers -clock_pins] {
+      set late [get_property $pin arrival_max_rise]
+      set early [get_property $pin arrival_min_rise]
+      if {$late eq "" || $early eq ""} continue
+      if {$latest eq "" || $late > $latest} { set latest $late }
+      if {$earliest eq "" || $early < $earliest} { set earliest $early }
+    }
+    if {$latest eq ""} {
+      error "no register clock pin has an arrival"
+    }
+    dict set found {clk tree_late rise} $latest
+    dict set found {clk tree_early rise} $earliest
   }
   return $found
 }
@@ -152,7 +182,7 @@ if {$side eq "block"} {
 
 set out [open $::env(ARC_OUT) w]
 dict for {key value} $figures {
-  puts $out [format "%s\t%s\t%.4f\t%.4f" {*}$key $value [dict get $plain $key]]
+  puts $out [format "%s\t%s\t%s\t%.5f\t%.5f" {*}$key $value [dict get $plain $key]]
 }
 close $out
 puts "$side arcs written to $::env(ARC_OUT)"

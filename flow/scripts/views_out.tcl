@@ -3,7 +3,7 @@
 # ============================================================================
 
 # VIEW_PART chooses the session: abstract (LEF and netlists), a mode (func
-# or shift, its SDC) or a corner (its SPEF and timing model). Each corner has
+# or shift, its SDC) or a corner (its SPEF and plain timing model). Each corner has
 # a session of its own, because a timing model written with several corners
 # loaded takes the slow corner's clock-to-output at the fast one too.
 set build  $::env(BUILD)
@@ -121,7 +121,10 @@ if {$part in {func shift}} {
 }
 
 # ---------------------------------------------------------------- timing model
+# write_timing_model leaves out the SDC's derates. Its plain model goes to
+# the checks folder, and flow/scripts/model_pair.sh makes the corner's max
+# and min models from it, padded to the block's derated timing.
 read_sdc $out/checks/${design}_model.sdc
 report_worst_slack -max
 report_worst_slack -min
-write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $out/checks/${design}_${corner}_plain.lib

@@ -140,8 +140,9 @@ fi
 # the slow corner only: an abstract with sample_valid one slot east; a
 # netlist whose first SRAM takes its power from VGND; the flow's own SDC,
 # which needs the sign-off command's helper; the hand-off SDC naming a port
-# that does not exist; and a timing model whose setup arcs on
-# sample_data[5] are 0.1 ns late.
+# that does not exist; the plain model, written without the derates, in
+# place of both models of the pair; and a max model whose setup arcs on
+# sample_data[5] are 0.1 ns early.
 if wanted views; then
 views=$build/views_out
 slow_corner=${VIEW_CORNERS%% *}
@@ -178,8 +179,16 @@ sed 's/get_ports {sample_valid}/get_ports {sample_strobe}/' "$views/${DESIGN}_fu
 expect_failure views_sdc_unmatched '^FAIL sdc' \
   env VIEW_CORNERS=$slow_corner scripts/check_views.sh "$out/views_unmatched" "$database"
 
-copy_views views_late_arc ${DESIGN}_$slow_corner.lib
-python3 - "$views/${DESIGN}_$slow_corner.lib" "$out/views_late_arc/${DESIGN}_$slow_corner.lib" <<'PYTHON'
+copy_views views_no_derates ${DESIGN}_${slow_corner}_max.lib
+rm "$out/views_no_derates/${DESIGN}_${slow_corner}_min.lib"
+for side in max min; do
+  cp "$views/checks/${DESIGN}_${slow_corner}_plain.lib" "$out/views_no_derates/${DESIGN}_${slow_corner}_$side.lib"
+done
+expect_failure views_no_derates '^FAIL arcs [A-Za-z0-9_]* max: [0-9][0-9]* arcs' \
+  env VIEW_CORNERS=$slow_corner scripts/check_views.sh "$out/views_no_derates" "$database"
+
+copy_views views_early_setup ${DESIGN}_${slow_corner}_max.lib
+python3 - "$views/${DESIGN}_${slow_corner}_max.lib" "$out/views_early_setup/${DESIGN}_${slow_corner}_max.lib" <<'PYTHON'
 import re, sys
 source, moved = sys.argv[1:]
 text = open(source).read()
@@ -188,12 +197,12 @@ arc = text.index("timing_type : setup_rising;", pin)
 values = re.compile(r'values\("(-?[0-9.]+)"\)')
 for edge in ("rise", "fall"):
     value = values.search(text, text.index(edge + "_constraint", arc))
-    later = "%.5f" % (float(value.group(1)) + 0.1)
-    text = text[:value.start(1)] + later + text[value.end(1):]
+    earlier = "%.5f" % (float(value.group(1)) - 0.1)
+    text = text[:value.start(1)] + earlier + text[value.end(1):]
 open(moved, "w").write(text)
 PYTHON
-expect_failure views_late_arc '^FAIL arcs' \
-  env VIEW_CORNERS=$slow_corner scripts/check_views.sh "$out/views_late_arc" "$database"
+expect_failure views_early_setup '^FAIL arcs [A-Za-z0-9_]* max: [0-9][0-9]* arcs' \
+  env VIEW_CORNERS=$slow_corner scripts/check_views.sh "$out/views_early_setup" "$database"
 fi
 
 # ---------------------------------------------------------------- revision's change bound
