@@ -34,7 +34,7 @@ Scale hypotheses                12
 Lags scanned per hypothesis     1 to 254
 SRAM macros                     10 (6 of 512x32, 4 of 256x32)
 Standard cells                  about 45,000 (44,902 synthesized)
-Core                            2,672.6 x 1,651.0 um
+Core                            2,672.6 x 1,729.9 um
 Scan chains                     8
 ==============================  ===================================
 
@@ -557,8 +557,7 @@ is counted and flagged in the next result packet.
 ============
 
 The macros take 2.47 mm2 and stand in three tiers of flat macros with a
-logic band of at least 200 um between the tiers, which global routing
-needs (section 8.5).
+logic band of 240 um between the tiers, which routing needs (section 8.5).
 The data enter and leave at the west end of the north edge, and the logic
 follows the data from there.
 
@@ -661,60 +660,47 @@ tied-off and edge pins of macros flush with the core stay reachable.
 
 Standard cells must take 45% of the area that macros and halos leave.
 The core area A therefore follows from the standard-cell area A_cells of
-the first synthesis::
+synthesis::
 
   A = A_macros + A_halos + A_cells / 0.45
 
-The six 683.1 x 416.54 um and four 479.78 x 397.5 um macros give
-A_macros = 2.470 mm2, and their 10 um halos A_halos = 0.206 mm2.
+The kit's LEF views give the six 2 kB macros as 683.1 x 416.54 um and the
+four 1 kB macros as 479.78 x 397.5 um, so A_macros = 2.470 mm2, and their
+10 um halos add A_halos = 0.206 mm2. With the synthesized cell area of
+0.384 mm2 (run 010), A = 3.529 mm2. At 1.6:1 that is a core of about 2,376
+by 1,485 um and, with the core 20 um inside, a die of about 2,416 by
+1,525 um. The die-area goal of at most 3,700,000 um2 is taken from this
+outline.
 
-The macro rows fix the width. The middle tier holds the replica, both
-working banks, ``coef1``, the 170 um FFT pocket and two gaps of 80 um
-between facing pin edges, 2,452 um in all, and the north tier takes
-2,426 um with its 430 um resampler pocket. The core is therefore about
-2,450 um wide, and the three tiers give 1,249.6 um of its height. The
-remaining height is the two logic bands, which take up the standard-cell
-area. Without bands the pockets and channels leave 0.386 mm2 for cells,
-and every 10 um of band height adds 0.049 mm2. The band height h in um
-therefore follows as::
+8.5.1 Outlines tried
+~~~~~~~~~~~~~~~~~~~~
 
-  h = (A_cells / 0.45 - 0.386 mm2) / 0.0049 mm2
+The outlines that have been tried are listed in the next table.
 
-The planned core of 2,450 by 1,530 um (3.749 mm2, 1.6:1) has bands of
-140 um and leaves 1.072 mm2, which holds 0.483 mm2 of cells at 45%, or
-13.0 um2 for each of 37,000 cells. A smaller cell area gives lower bands
-and a longer rectangle. At 11 um2 a cell the bands are about 105 um high
-and the ratio 1.68:1, and at 9 um2 a cell about 70 um and 1.76:1.
+=====  ===========================  =====================  ==========  ================  =======================================
+Run    Arrangement                  Die (um)               Die (um2)   Utilization       Result
+=====  ===========================  =====================  ==========  ================  =======================================
+002    three tiers, 120 um bands    2,493.20 x 1,534.08    3,824,768   43.4%, placed     global-route overflow 46,191
+012    units grouped with macros    2,399.82 x 1,520.48    3,648,878   52.5%, placed     overflow 26,898, placed setup -4.512 ns
+013    1 kB banks at tier ends      2,397.52 x 1,517.76    3,638,860   47.5%, floorplan  global placement diverged, not placed
+010    three tiers, 240 um bands    2,713.08 x 1,773.44    4,811,480   19.2%, floorplan  routed, also in runs 011, 014 and 017
+=====  ===========================  =====================  ==========  ================  =======================================
 
-The measured figures of run 002, the first placement, are given in the
-next table.
-
-=================================  =================  ===============================
-Figure                             Planned            Measured (run 002)
-=================================  =================  ===============================
-Standard cells                     about 37,000       44,902 synthesized, 52,145 placed
-Standard-cell area                 0.483 mm2          0.446 mm2, taps included
-Core                               2,450 x 1,530 um   2,452.72 x 1,490.56 um
-Band height                        140 um             about 115 to 122 um
-Utilization                        45%                43.4%
-SRAM pin register distance         under 100 um       50 to 240 um mean, 680 um worst
-=================================  =================  ===============================
-
-The cells fit in bands lower than planned, but those bands did not route.
-Run 002's global-route probe overflowed by 46,191, and the pin registers
-lay too far from their macros. Global routing on met1 to met4 beside three
-tiers of macros, which cover two thirds of the planned core, needs more
-band height and channel width than 45% utilization leaves. Runs 004 to 007
-raised the least band height to 200 um and widened the middle tier's
-channels to 150, 250 and 150 um, and run 007 lowered the placement density
-to 0.35. Run 009 held the SRAM pin registers at their pins. On 200 um
-bands the detailed route did not converge (41,300 violations, most of them
-met1 shorts), and run 010 raised the bands to 240 um, which routes in
-detail with no violation. The measured outline is given in the next
-table.
+Run 002 was the first placement of the tiers. The middle tier set its
+width, with the replica, both working banks and ``coef1``, a 170 um FFT
+pocket and two 80 um gaps, about 2,452 um of core. Run 002's global-route
+probe overflowed by 46,191, and a full global route stopped at round 22
+without converging. Runs 004 to 009 raised the least band height from
+120 um to 170 and then 200 um, widened the middle tier's channels to 150,
+250 and 150 um (runs 005 and 006) and lowered the placement density to
+0.35 (run 007). On 200 um bands the global route converged (runs 008
+and 009), but the detailed route did not. It ended at 41,300 violations,
+most of them met1 shorts, while bands of 240 um route in detail with no
+violation (run 010). The routed outline is compared with the 45% outline
+in the next table.
 
 =================================  =================  ===============================
-Figure                             At 45%             Measured (run 010)
+Figure                             At 45%             Routed (run 010)
 =================================  =================  ===============================
 Standard-cell area (synthesis)     0.384 mm2          0.384 mm2
 Core                               2,376 x 1,485 um   2,672.60 x 1,729.92 um
@@ -723,11 +709,82 @@ Aspect ratio                       1.6:1              1.545:1
 Utilization                        45%                19.2% at the floorplan, 23.8% placed
 =================================  =================  ===============================
 
-The column "At 45%" follows from the formula above with the measured
-synthesis area, A = 2.470 + 0.206 + 0.384 / 0.45 = 3.529 mm2, at 1.6:1. It
-is a computed outline that no run has routed; run 002's core at 43.4%
-did not route. The utilization target stands open in
-``signoff/pending``.
+Runs 014 and 017 give 19.1% at the floorplan on the same outline, and
+run 017 gives 26.9% on the final database.
+
+Two outlines near 3.7 mm2 were tried with new arrangements. Run 012 kept
+the three tiers and grouped the units with the macros that they read and
+write. It placed at 52.5%, and its global-route probe overflowed by 26,898
+with both bands full horizontally along the whole width. Run 013 left the
+middle tier to the four 1 kB banks, two at each end. Its global placement
+diverged at densities of 0.60, 0.65 and 0.70, and no placed design of it
+exists.
+
+8.5.2 Width bound
+~~~~~~~~~~~~~~~~~
+
+Flat macros must stand in rows, because their met4 supply bars reach the
+met5 straps only that way (section 8.3). The next table derives how much
+of the width lies under three tiers in the largest die that the goal
+allows at 1.6:1.
+
+============================================  =================  =============
+Quantity                                      Value              Source
+============================================  =================  =============
+Width of a 2 kB macro                         683.1 um           LEF view
+Width of a 1 kB macro                         479.78 um          LEF view
+Width of all macros, 6 x 683.1 + 4 x 479.78   6,017.7 um
+Die of 3.7 mm2 at 1.6:1                       2,433 x 1,521 um
+Core width, 20 um inside the die              2,393 um
+Width under three tiers, 6,017.7 - 2 x 2,393  at least 1,232 um
+Free height at a three-tier cut               287.2 um           run 013
+Horizontal tracks there (met1 and met3)       810                run 013
+Wires across the centre of the routed design  about 1,050        runs 011, 013
+Row length left, 3 x 2,393 - 6,017.7          1,160 um
+Channels at the west pin edges                at least 360 um
+Widest two-tier pocket, 1,160 - 360           about 800 um
+============================================  =================  =============
+
+Each tier is at most 2,393 um long and the ten macros need 6,017.7 um,
+so at least 1,232 um of the core lies under all three tiers, before any
+channel. A cut there keeps at most 290 um of free height (287.2 um in
+run 013), about 810 horizontal tracks, while run 011 carried about 1,050
+wires across its centre and more than 810 at every vertical line from
+x = 610 to 2,170 um (run 013).
+
+A two-tier pocket at the centre would move the three-tier cuts towards the
+ends. Every macro carries its port-0 control and address pins (``csb0``,
+``web0``, seven of the ``addr0`` pins, and ``clk0`` on the 2 kB macro) on
+its west edge in R0, and these need a channel of their own. Two of the ten
+pin edges can face the pocket. The other eight need at least four
+channels of 80 um between facing pin edges of mirrored pairs
+(section 8.4) and two back-to-back gaps of 20 um, 360 um in all. The
+pocket is therefore at most about 800 um wide, and the three-tier cuts
+still come within about 400 um of the centre, where run 011 carried more
+wires than such a cut has tracks. The macros' own widths never fill the
+other tiers exactly, which narrows the pocket further.
+
+8.5.3 Routed outline
+~~~~~~~~~~~~~~~~~~~~
+
+Little area is left to recover in the routed arrangement either. Its
+centre column stacks ``ring1``, ``work0`` and ``plane1``, 1,230.6 um of
+macro, and run 011 carried up to 1,076 wires across it (run 013). At 80%
+of 2.82 tracks per um (810 tracks in 287.2 um, run 013) these need about
+475 um of free height. The die must then be about 1,705 um tall, or about
+1,725 um where three 2 kB macros stand in one column at the west end
+(1,249.6 um), which leaves bands of about 206 to 216 um. At the routed
+width of 2,713.08 um (1.57 to 1.59:1) that is 4.63 to 4.68 mm2, 3 to 4%
+below the routed outline. About 4.5 mm2 would also need the middle tier
+at least 75 um narrower. Such bands are close to the 200 um bands on which
+the detailed route failed on met1 shorts (run 010), and no band height
+between 200 and 240 um has been routed.
+
+The block therefore keeps the routed outline of 4,811,480 um2
+(2,713.08 x 1,773.44 um, runs 010, 011, 014 and 017), and no smaller
+outline is being attempted. The utilization target and the die-area goal
+stand open in ``signoff/pending`` with this cause.
+
 
 9. Power
 ========
