@@ -321,3 +321,55 @@ next table.
      - minor
      - The run reads its log for both messages and stops on either.
      - run 013
+
+
+3. Review after release 1.0
+===========================
+
+The outline section of the plan and the work after release 1.0 were read
+against the requirements, the released records and the macro views by a
+reader who had no part in them, by reading only. The next table gives
+its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R17
+     - Every macro carries port-0 pins on its west edge, so a row of 1 kB
+       banks in a centre pocket needs 1,040 to 1,100 um with its channels,
+       against 967 to 1,027 um of pocket. The outline had been argued from
+       vertical routing, with run 002, a band-height run, counted as an
+       arrangement.
+     - serious
+     - The outline rests on the width bound: at least 1,232 um of the
+       width under three tiers and a two-tier pocket of at most about
+       800 um (section 8.5 of the specification), with runs 012 and 013
+       named as they were.
+     - the utilization and die-area rows of ``signoff/pending``
+   * - R19
+     - One timing model per corner cannot serve setup and hold. Scaled by
+       the late derate, a clock-to-output arc of about 1.8 ns at
+       ff_n40C_1v95 is 0.18 ns slower than the block's early timing,
+       beyond its 0.102 ns of hold slack; scaled by the early derate,
+       setup is optimistic.
+     - serious
+     - A max model with late timing and a min model with early timing at
+       each corner, read with ``-max`` and ``-min``, each compared with
+       the block's own timing for its own check and padded by the
+       measured error.
+     - the model comparison of ``make views`` and ``make eco-views``,
+       which fails above 5 ps of optimism (run 019)
+   * - R20
+     - The routed arrangement's area estimate kept run 013's width and a
+       1.40:1 die. At about 1.6:1 the centre cut needs about 475 um of
+       free height, a die about 1,705 to 1,725 um tall.
+     - serious
+     - No smaller outline is attempted. The estimate is given in
+       section 8.5.3 of the specification and in the die-area row.
+     - section 8.5.3 of the specification
