@@ -66,6 +66,7 @@ proc branch_of {net} {
 
 set kinds {}
 set branches {}
+set tied 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[string match *dlclkp* [$master getName]]} continue
@@ -82,6 +83,12 @@ foreach inst [$block getInsts] {
     if {$pin_name ni {CLK clk0 clk1}} continue
     set pin [get_pins -quiet [$inst getName]/$pin_name]
     if {$pin eq ""} { set pin [get_pins -quiet "[string map {\\ {}} [$inst getName]]/$pin_name"] }
+    # A macro clock pin held at a constant (the tied clk1 of a single-port
+    # bank) is off the tree and has no arrival.
+    if {[$master isBlock] && [sta::pin_sim_logic_value $pin] in {0 1}} {
+      incr tied
+      continue
+    }
     set early [get_property $pin arrival_min_rise]
     set late  [get_property $pin arrival_max_rise]
     if {$early eq "" || $late eq "" || abs($late) > 1e6} {
@@ -106,6 +113,7 @@ proc summary {values} {
 
 puts ""
 puts "clock tree of [file tail $odb] at the $corner corner, parasitics $source"
+puts "macro clock pins held at a constant, off the tree: $tied"
 puts [format "%-28s %7s %9s %9s %9s %9s" group sinks "min ns" "mean ns" "max ns" "skew ns"]
 foreach {group values} [concat $kinds [lsort -stride 2 $branches]] {
   lassign [summary $values] count low mean high skew

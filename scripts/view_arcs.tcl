@@ -158,7 +158,8 @@ proc figures {} {
     foreach pin [all_registers -clock_pins] {
       set late [get_property $pin arrival_max_rise]
       set early [get_property $pin arrival_min_rise]
-      if {$late eq "" || $early eq ""} continue
+      # A pin held at a constant (a tied SRAM clk1) has no arrival.
+      if {$late eq "" || $early eq "" || abs($late) > 1e6 || abs($early) > 1e6} continue
       if {$latest eq "" || $late > $latest} { set latest $late }
       if {$earliest eq "" || $early < $earliest} { set earliest $early }
     }
