@@ -142,6 +142,27 @@ proc nearest_free {row width x} {
   return $best
 }
 
+# The repair stages may size a register up in place, and the legalizer
+# moves no FIRM cell, so each register keeps the width of its widest
+# drive-strength variant free of taps and of other port registers (run
+# trial: pkt_out_data[0]'s register, sized from sdfxtp_1 to sdfxtp_2 at
+# global routing, overlapped the tap cell beside it, DPL-0033). Movable
+# cells in that span give way at the next legalization.
+proc widest_variant {master} {
+  set name [$master getName]
+  set width [$master getWidth]
+  if {[regexp {^(.*)_[0-9]+$} $name -> base]} {
+    foreach lib [[ord::get_db] getLibs] {
+      foreach other [$lib getMasters] {
+        if {[regexp "^[string map {. \\.} $base]_\[0-9\]+\$" [$other getName]]} {
+          set width [expr {max($width, [$other getWidth])}]
+        }
+      }
+    }
+  }
+  return $width
+}
+
 set spans {}
 dict for {register pins} $pins_of {
   set xs [lmap pin $pins {lindex $pin 0}]
@@ -153,11 +174,12 @@ foreach entry [lsort -decreasing -command {apply {{a b} {
   lassign $entry register west east
   set pins   [dict get $pins_of $register]
   set width  [[$register getMaster] getWidth]
+  set reserve [widest_variant [$register getMaster]]
   set height [[$register getMaster] getHeight]
   set centre [expr {($west + $east) / 2 - $width / 2}]
   set best ""
   foreach row [dict keys $taken] {
-    set x [nearest_free $row $width $centre]
+    set x [nearest_free $row $reserve $centre]
     if {$x eq ""} continue
     set y [[$row getBBox] yMin]
     set distance [farthest_pin $pins [expr {$x + $width / 2}] [expr {$y + $height / 2}]]
@@ -172,7 +194,7 @@ foreach entry [lsort -decreasing -command {apply {{a b} {
   $register setOrient [$row getOrient]
   $register setLocation $x $y
   $register setPlacementStatus FIRM
-  dict lappend taken $row [list $x [expr {$x + $width}]]
+  dict lappend taken $row [list $x [expr {$x + $reserve}]]
   set worst [expr {max($worst, $distance / double($dbu))}]
 }
 puts [format "%d port registers placed at their pins, farthest pin %.1f um away" [dict size $pins_of] $worst]
