@@ -885,8 +885,11 @@ The revision is a script that works on the routed base database. It moves
 the 34 packet-out pins by about 94 um to the west, reroutes their nets and
 repairs timing. The clock tree is frozen, and no clock buffer or gate is
 added, moved or resized, and the macros stay in place. Up to 40 port flops
-may move, and the 33 output registers of the packet-out link follow their
-pins, each keeping its clock leaf and its position in its scan chain. At
+may move. The revision moves none: the 33 output registers of the
+packet-out link keep their places, clock leaves and positions in their
+scan chains, and only the port buffers move to the new pins, since a
+register moved with its pin drags its leaf's clock wire after it (run 017:
+266.61 ps of clock slew at tt_025C_1v80, 673 um from its leaf buffer). At
 most 800 cells are added, resized or moved. The revised netlist must stay
 equivalent to the frozen RTL, and the base RTL and scripts are not
 changed, so that the base database can always be rebuilt. The revision
