@@ -620,8 +620,22 @@ South   plane0 and plane1 with their address edges facing, south pin
         channel (about 100 um), plane2, south-east pocket
 ======  ==============================================================
 
-The port flops and the sample ingress sit in the pin channel, and the
-packet decoder, encoder and register file in the west end of the north
+The port flops and the sample ingress sit in the pin channel. Every
+register that an output port's pin takes its value from through buffers,
+and every register whose data input an input port reaches through
+buffers and at most three gates (the skid buffer entries, counts and
+pointers, and the 33 packet-out registers, whose load enables
+``pkt_out_ready`` drives), stands within 100 um (Manhattan, centre to pin
+centre) of each of its pins. A packet-out register stands within 100 um
+of its pin in both revisions, that is of its base slot and of its slot in
+the late change 94 slots (86.5 um) west, because the late change moves
+only the port buffers (section 11). Global placement sets each such
+register on a free site of the rows within 100 um of the north edge that
+brings its farthest pin nearest, with room for its widest drive strength,
+and holds it there to the end of the flow (``flow/scripts/ports.tcl``,
+``global_place.tcl``). The floorplan check measures the worst distance on
+each revision's final database and fails above 100 um. The packet
+decoder, encoder and register file in the west end of the north
 band. The resampler takes its pocket and the north band around it,
 between ``ring1`` and both coefficient banks, whose read data arrive from
 above and below. The FFT engine sits in its pocket between the working
@@ -903,7 +917,9 @@ may move. The revision moves none: the 33 output registers of the
 packet-out link keep their places, clock leaves and positions in their
 scan chains, and only the port buffers move to the new pins, since a
 register moved with its pin drags its leaf's clock wire after it (run 017:
-266.61 ps of clock slew at tt_025C_1v80, 673 um from its leaf buffer). At
+266.61 ps of clock slew at tt_025C_1v80, 673 um from its leaf buffer).
+Since the base places each of them within 100 um of both its slots
+(section 8.2), they stay within 100 um of their pins in the revision. At
 most 800 cells are added, resized or moved. The revised netlist must stay
 equivalent to the frozen RTL, and the base RTL and scripts are not
 changed, so that the base database can always be rebuilt. The revision
