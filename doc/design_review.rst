@@ -373,3 +373,27 @@ its findings.
      - No smaller outline is attempted. The estimate is given in
        section 8.5.3 of the specification and in the die-area row.
      - section 8.5.3 of the specification
+   * - R18
+     - The port-1 control logic of each macro (``control_logic_r`` in the
+       kit's netlist) drives its wordline enable from the inverted clock
+       and a chip select held in a flop clocked by ``clk1``. With
+       ``clk1`` tied low and never clocked, the enable follows the flop's
+       power-up state and can hold a port-1 wordline on.
+     - serious
+     - ``clk1`` of the eight single-port macros is tied high, with
+       ``csb1`` high and ``addr1`` fixed (``rtl/sram_wrapper.sv``;
+       specification, section on the memories).
+     - bench, coverage, mutants and the rtl check on the synthesized
+       netlist after the tie-off (``doc/verification.rst``, section 4);
+       the layout of the tie-off awaits the next whole run
+   * - R21
+     - A packet-out pin moves 86.5 um west in the late change, and the
+       revision moves only buffers, so a register within 100 um of its
+       base pin can stand 186 um from its new one.
+     - serious
+     - Global placement sets each packet-out register within 100 um of
+       both its base slot and its slot in the late change, and holds it
+       there (``flow/scripts/ports.tcl``, ``global_place.tcl``).
+     - the floorplan check's register-to-pin distance on the final
+       database of each revision, which fails above 100 um and rejects
+       a register moved away (``tests/cases/check_floorplan``)
