@@ -32,7 +32,11 @@ while {[check_antennas] > 0 && $rounds < 3} {
 }
 set antenna_nets [check_antennas -report_file $build/reports/route_antennas.rpt]
 
-if {$antenna_nets > 0} {
+# A diode at the gate pins of the nets left over needs a legalization and a
+# route, which can leave a neighbouring net over the ratio (trial of the
+# port registers: a diode on net13480 beside _80574_ left net15725 over at
+# that cell's A1), so the step is taken up to three times.
+for {set tries 0} {$antenna_nets > 0 && $tries < 3} {incr tries} {
   diode_at_pins $build/reports/route_antennas.rpt route
   set antenna_nets [check_antennas -report_file $build/reports/route_antennas.rpt]
 }
