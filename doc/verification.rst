@@ -208,3 +208,35 @@ placed database (``make ci-flow`` and ``make early``) were not run either.
 Whether the clock tree leaves the eight ``clk1`` pins out, the clock slew
 at the remaining macro clock pins, and the routing of the longer tie net
 are therefore unchecked until the next whole ``make signoff``.
+
+A layout trial of the tie-off together with the port registers held at
+their pins (commit 86591db, ``make signoff`` with six threads in a clean
+clone and an empty build folder) ran from synthesis to the detailed route
+and stopped there. What it showed, read in its logs:
+
+- The flow's constraint check passed the eight tied ``clk1`` pins as held
+  at a constant (``check_constraints`` in ``flow/scripts/load.tcl``),
+  and the sign-off command's early run on the power-grid database passed
+  lock, exceptions, constrained (19 of 19 items), sdc and placement.
+- The clock tree took twelve macro clock pins (``clk0`` of each macro and
+  ``clk1`` of the two working banks) against twenty before; 780 clock
+  buffers against 782; 8 leaves wider than 200 um parted and 1 left
+  (the clock pin's own branch) against 16 and 8 in run 019.
+- Global placement set 153 port registers at their pins, and the
+  floorplan check on the placed database measured at most 97.1 um
+  (``pkt_out_data[29]``'s register from the ``pkt_out_ready`` pin).
+- Global routing had no overflow; its worst setup slack at ss_100C_1v60
+  after repair was -0.18 ns (total -1.25 ns) against -5.95 ns total in
+  run 019 at the same step, and hold +0.10 ns at ff_n40C_1v95.
+- The first trial of the port registers (commit 3e0d44e) stopped at
+  global routing: the repair there sized ``pkt_out_data[0]``'s register
+  up over the tap cell beside it, which the legalizer could not move
+  (DPL-0033). Commit 86591db leaves each port register room for its
+  widest drive strength.
+- The detailed route of 86591db ended with no router violation and one
+  antenna net, left after the diodes at the gate pins of the net before
+  it, and the stage stopped. Commit 300b4e7 repeats that step up to three
+  times; it has not been run through the detailed route since.
+
+The tree's figures at the three corners, power, and the final
+register-to-pin distances of both revisions need the next whole run.
