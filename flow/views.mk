@@ -64,6 +64,12 @@ $(VIEWS_OUT)/$(DESIGN).lef $(VIEWS_OUT)/$(DESIGN).v $(VIEWS_OUT)/$(DESIGN)_pg.v 
 $(VIEWS_OUT)/$(DESIGN)_%.sdc: $(FINAL).odb $(call stamp,views_out)
 	$(call write_view,$*,$(FINAL),$(VIEWS_OUT),,views_out_$*)
 
+# The plain models are kept: make would delete them as intermediate files
+# of the model pair, and the views' own tests and the integration notes
+# use them (run 019 lost them, and the test views_no_derates could not run).
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/checks/$(DESIGN)_$(corner)_plain.lib \
+              $(ECO_VIEWS)/checks/$(DESIGN)_$(corner)_plain.lib)
+
 $(VIEWS_OUT)/checks/$(DESIGN)_%_plain.lib $(VIEWS_OUT)/$(DESIGN)_%.spef: $(FINAL).odb $(VIEWS_OUT)/$(DESIGN)_func.sdc $(call stamp,views_out)
 	$(call write_view,$*,$(FINAL),$(VIEWS_OUT),,views_out_$*)
 
