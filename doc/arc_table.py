@@ -44,6 +44,12 @@ def read(path):
     return rows
 
 
+def ps(value):
+    """A difference in ps, with no sign on zero."""
+    value = round(value * 1000)
+    return f"{value:+d} ps" if value else "0 ps"
+
+
 def main():
     if len(sys.argv) != 2:
         sys.exit(__doc__)
@@ -61,7 +67,7 @@ def main():
             model, block, _ = tables[(side, CORNERS[0])][(port, arc)]
             optimism = [tables[(side, corner)][(port, arc)][2] for corner in CORNERS]
             body.append((side, port, arc, f"{model:.3f} ns", f"{block:.3f} ns",
-                         *(f"{value * 1000:+.0f} ps" for value in optimism)))
+                         *(ps(value) for value in optimism)))
     widths = [max(len(row[i]) for row in [header] + body) for i in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     print(rule)

@@ -23,17 +23,13 @@ current top-level floorplan. The revision for the late change moves the
 packet-out link to the west end of the north edge and meets the tighter
 port budgets of that floorplan. The top level uses the revision that
 matches its floorplan. Neither revision is signed off. The figures in
-these notes come from run 017, the run of release 1.0
-(``runs/017-release-run.rst``), unless a section names another run. In
-it the base revision passes every sign-off group but the die area; the
-revision passes every group but the die area and the clock slew at
-tt_025C_1v80 of the packet-out port registers that it moved with their
-pins (266.61 ps against 150 ps on 21 clock pins, section 4). Since
-release 1.0 the revision's script keeps those registers in place on
-their leaves and moves only the port buffers; made so on run 017's base,
-the revision passes the clocks group (run 018,
-``runs/018-eco-registers-kept.rst``). Its views are not those of these
-notes, which stay release 1.0's until a whole run of that change.
+these notes come from run 019, the run of release 1.1
+(``runs/019-release-run.rst``), unless a section names another run; the
+base's figures in it equal those of run 017, the run of release 1.0. In
+run 019 each revision passes every sign-off group but the die area. The
+revision moves only the port buffers of the packet-out link to the new
+pins and keeps the packet-out registers in their places on their clock
+leaves.
 
 
 2. Ports and edges
@@ -136,7 +132,7 @@ register and macro clock pin. The block gates the clocks of three of its
 units internally and has no generated clock and no clock output.
 
 The clock's insertion delay at the three sign-off corners is given in the
-next table, as the project's clock report measured it on run 017's final
+next table, as the project's clock report measured it on run 019's final
 base database with the sign-off command's extraction. Each sink's latency
 is taken midway between its early and late arrival, as the port budgets
 count it. The registers' figures are in the first five columns, the
@@ -150,20 +146,20 @@ tt_025C_1v80    2.098 ns    1.862 ns   2.367 ns   0.506 ns  2.230 ns
 ff_n40C_1v95    1.384 ns    1.228 ns   1.554 ns   0.326 ns  1.470 ns
 ==============  ==========  =========  =========  ========  ===========
 
-The revision keeps the base's tree: no clock buffer or gate changes.
-In run 017 it moved the 33 packet-out port registers to their new pins,
-up to 673 um west, and the wires of their clock leaves followed them, so those
-registers' clock pins see up to 266.61 ps of slew at tt_025C_1v80 (the
-sign-off bar is 150 ps) and arrive later than in the base; the
-revision's own clock report is ``reports/clock_eco.rpt`` of the run.
+The revision keeps the base's tree: no clock buffer or gate changes,
+and no register moves. It moves only the port buffers of the packet-out
+link to the new pins, and the 33 packet-out registers keep their places
+on their leaves. In run 019 the revision's clocks group passes at the three corners. The revision's own clock report is
+``reports/clock_eco.rpt`` of the run.
 
 The top level balances its registers that talk to the block against the
-mean, from which the port budgets count. The timing models carry the
-tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``
-(rising: 3.237 and 4.143 ns at ss_100C_1v60, 1.809 and 2.316 ns at
-tt_025C_1v80, 1.194 and 1.521 ns at ff_n40C_1v95; run 017's base views),
-the earliest and latest sink without the derates. Note that OpenSTA takes that tree out of the model's arcs
-when the top's clock is ideal, and keeps it when the clock is propagated.
+mean, from which the port budgets count. The max model carries the tree
+as ``max_clock_tree_path`` on ``clk``, the latest late arrival at a
+register clock pin with the derates, and the min model as
+``min_clock_tree_path``, the earliest early one (base revision, run 019: max 4.350, 2.432 and 1.597 ns, min 3.075,
+1.719 and 1.134 ns at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95). Note that
+OpenSTA takes that tree out of the model's arcs when the top's clock is
+ideal, and keeps it when the clock is propagated.
 
 
 5. Reset
@@ -218,8 +214,8 @@ is shorter than a run.
 =======
 
 Every flip-flop but the two of the reset synchronizer lies on one of eight
-scan chains, which run from ``scan_in[i]`` to ``scan_out[i]``. In run 017
-the chains hold 6,377 flops, one of 798 and seven of 797. The order of
+scan chains, which run from ``scan_in[i]`` to ``scan_out[i]``. In run 019
+(as in run 017) the chains hold 6,377 flops, one of 798 and seven of 797. The order of
 the flops on each chain is written by scan stitching to
 ``scan_chains.txt`` in the build folder; the revision keeps the base's
 chains. The modes are set as follows.
@@ -263,7 +259,7 @@ met1 to met4.
 The specification limits the static IR drop to 3% per rail, and the
 top's drop up to the block's straps adds to the block's own drop. The 3%
 is shared as follows. The block takes 0.5% (9 mV at 1.8 V), measured from
-its met5 straps. In run 017 it dropped 1.1 mV (0.06%) with the straps
+its met5 straps. In run 019 (as in run 017) it dropped 1.1 mV (0.06%) with the straps
 held at the supply along their whole length, each SRAM at 8 mW and the
 standard cells at the workload's activity. The top takes the other 2.5%
 (45 mV) to every point of the block's straps. A strap fed only at its two
@@ -310,21 +306,29 @@ kohat_acq.v                         netlist of the routed block without fill and
 kohat_acq_pg.v                      netlist with supply pins and every cell, for the top's LVS
 kohat_acq_func.sdc                  constraints of the functional mode
 kohat_acq_shift.sdc                 constraints of the scan shift mode
-kohat_acq_CORNER.lib                timing model at ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
+kohat_acq_CORNER_max.lib            timing model for setup at ss_100C_1v60, tt_025C_1v80,
+                                    ff_n40C_1v95, with the late derates (section 10.2)
+kohat_acq_CORNER_min.lib            timing model for hold at the same corners, with the early
+                                    derates (section 10.2)
 kohat_acq_CORNER.spef               parasitics at the same corners (max, nominal, min rules)
 base.pins, eco.pins                 the revision's pin order
 kohat_acq.touched                   revision only: the cells that the late change added,
-                                    resized or moved (run 017: 200 cells; 84 added, 34
-                                    resized, 82 moved), a line each with the name, the
-                                    revision's master and the change; since release 1.0 also
-                                    the master and place in the base and the place in the
-                                    revision, in um
+                                    resized or moved (run 019: 89 cells; 22 added, 18
+                                    resized, 49 moved), a line each with the name, the
+                                    revision's master and the change, the master and place
+                                    in the base and the place in the revision, in um
 checks/report.txt                   the checks of section 10.1
+checks/kohat_acq_CORNER_plain.lib   the model as write_timing_model gives it, without the
+                                    derates, from which the pair is made; not for use. In
+                                    release 1.1 make removes it once the pair is written
+                                    (run 019), so the folders of that run lack it
+checks/arcs_CORNER_SIDE.txt         the comparison of each model with the block (section 10.2)
 ==================================  ============================================================
 
 The timing models are written from the functional SDC without its input
 driving cells, because write_timing_model would count the driver of the
-clock port into every arc. The SRAMs are read in the kit's typical view at
+clock port into every arc. Each corner's plain model is written in an
+OpenROAD session that loads that corner alone. The SRAMs are read in the kit's typical view at
 every corner, as the top level reads them, so that the SDC's 10% SRAM
 derate names that library.
 
@@ -334,7 +338,7 @@ derate names that library.
 ``make views`` and ``make eco-views`` check each folder with
 ``scripts/check_views.sh`` and keep ``checks/report.txt`` only when every
 check passes. Every check rejected a bad input (``tests/checks/run.sh``,
-group ``views``). The next table gives what was checked on run 017's
+group ``views``). The next table gives what was checked on run 019's
 databases and what was not.
 
 ==========  ===============================================  ===============================================
@@ -350,12 +354,14 @@ Netlists    the netlist with supply pins holds every cell    run through LVS aga
 SDC         each mode's SDC read alone by sta with the       read at a top level
             netlist and Liberty, with no message, the
             sign-off helper refused
-Liberty     arcs of sample_data, pkt_in_data, pkt_out_data   arcs of the other valid and ready ports, the
-            and pkt_in_ready against the block's own timing  scan ports and rst_n; use at a top level
+Liberty     every arc of the sample and packet ports (data,  arcs of the scan ports and rst_n, which are
+            valid and ready) and the clock tree figures of   not padded; use at a top level
+            both models of each corner against the block's
+            own timing, at most 5 ps optimistic
             (section 10.2)
 SPEF        read by the arc comparison with every driven     compared with the sign-off command's extraction
             net annotated
-GDS         the copy of the database's GDS that run 017's    nothing further in make views
+GDS         the copy of the database's GDS that run 019's    nothing further in make views
             sign-off command checked (DRC, LVS)
 Pin orders  the floorplan check finds each final database's  nothing further
             pins in its file's order, and the LEF matches
@@ -365,41 +371,111 @@ Pin orders  the floorplan check finds each final database's  nothing further
 10.2 Timing models against the block
 ------------------------------------
 
-Each model's arcs were timed in sta with the model in a wrapper, the
-clock propagated and 10 fF on each output, and compared with the block's
-own timing in sta on the netlist, the same corner's SPEF and the SDC that
-the model was written from. Both sides leave out the clock uncertainty.
-The setup and hold figures are the latest and earliest arrival at the port
-after the clock edge at ``clk`` that the port still accepts, and the
-clock-to-output figures the latest and earliest arrival at the port. Each
-row takes the bus's binding bit on each side. The next table gives the
-base revision's figures and the difference, model less block.
+write_timing_model leaves out the SDC's 5% derates, and one model cannot
+carry both: scaled by the late derate it is optimistic for the top
+level's hold check (at ff_n40C_1v95 a clock-to-output arc of about 1.8 ns
+comes out about 0.18 ns slower than the block's early timing, beyond the
+block's 0.1 ns of hold slack), and scaled by the early derate it is
+optimistic for setup. Each corner therefore has a pair, made by
+``flow/scripts/model_pair.sh`` and ``model_pair.py`` from the plain model:
 
-==============  ======  =========  =========  ==========  ==========  ==========
-Port            Arc     Model ss   Block ss   Diff. ss    Diff. tt    Diff. ff
-==============  ======  =========  =========  ==========  ==========  ==========
-sample_data     setup   -1.170 ns  -0.876 ns  -0.295 ns   -0.157 ns   -0.102 ns
-sample_data     hold    2.111 ns   2.375 ns   -0.263 ns   -0.145 ns   -0.097 ns
-pkt_in_data     setup   -0.653 ns  -0.330 ns  -0.324 ns   -0.176 ns   -0.114 ns
-pkt_in_data     hold    2.990 ns   3.212 ns   -0.221 ns   -0.125 ns   -0.082 ns
-pkt_out_data    late    6.480 ns   6.765 ns   -0.285 ns   -0.152 ns   -0.096 ns
-pkt_out_data    early   4.809 ns   4.543 ns   +0.267 ns   +0.150 ns   +0.100 ns
-pkt_in_ready    late    5.882 ns   6.148 ns   -0.266 ns   -0.143 ns   -0.092 ns
-pkt_in_ready    early   5.829 ns   5.504 ns   +0.325 ns   +0.181 ns   +0.119 ns
-==============  ======  =========  =========  ==========  ==========  ==========
+- the max model, for setup: its setup constraints and its clock-to-output
+  arcs are moved up to the block's late timing, and its
+  ``max_clock_tree_path`` on ``clk`` up to the latest late register
+  clock pin;
+- the min model, for hold: its hold constraints are moved up to the
+  block's hold requirement, its clock-to-output arcs down to the block's
+  early timing, and its ``min_clock_tree_path`` down to the earliest
+  early register clock pin.
 
-These are run 017's base views (``checks/arcs_CORNER.txt`` of the views
-folder). The revision's figures differ from these by at most 0.153 ns
-(pkt_out_data late at ss_100C_1v60, 6.627 and 6.918 ns), because its
-packet-out registers moved, and its differences by at most 7 ps. Every
-difference is optimistic, because write_timing_model leaves out the SDC's
-5% derates. Without them the block's figures equal the models' on the
-input arcs and lie within 41 ps on the output arcs (26 ps at tt, 19 ps
-at ff), whose models come from a seven-point load table and give early
-arrivals from the late arc. The check allows 50 ps there on every one of
-the 178 arcs. A top level that times the block through these models must
-therefore add the differences of the table as margin on the block's
-ports, or time the block from its netlist, SPEF and SDC.
+Each arc and edge moves by its own measured difference, every value of
+its table alike; slew tables do not move. A top level reads the pair with
+``read_liberty -max kohat_acq_CORNER_max.lib`` and ``read_liberty -min
+kohat_acq_CORNER_min.lib`` at each corner, and applies no derate of its
+own to the block's arcs, which already carry the block's.
+
+``make views`` and ``make eco-views`` time each model's arcs in sta with
+the model in a wrapper, the clock propagated and 10 fF on each output,
+and the block's own arcs in sta on the netlist, the same corner's SPEF and
+the SDC that the model was written from, with the derates; both sides
+leave out the clock uncertainty (``scripts/view_arcs.tcl``). The setup
+and hold figures are the latest and earliest arrival at the port after
+the clock edge at ``clk`` that the port still accepts, and the
+clock-to-output figures the latest and earliest arrival at the port. The
+max model is compared on setup and late arrivals, the min model on hold
+and early arrivals, each bit and edge of every sample and packet port
+(``scripts/compare_arcs.py``), and the check fails when any arc is
+optimistic by more than 5 ps. It rejected a pair made without the
+derates (the plain model as both models: 296.8 ps optimistic at
+ss_100C_1v60 on a probe database before run 019) and a max model with
+one setup constraint lowered by 0.1 ns (100.0 ps, run 019;
+``tests/checks/run.sh``, group ``views``). In run 019 the first of those
+tests could not run, because make had removed the plain models.
+
+The next tables give each bus's binding bit and the clock tree, the
+model's and the block's figure at ss_100C_1v60, and the model's optimism
+at the three corners (negative: the model is the more pessimistic), for
+run 019. They are printed by ``doc/arc_table.py`` from the views
+folders' ``checks``. After padding, no arc of either revision is more
+than 0.5 ps from the block on its own side. The pads that the plain
+model needed were up to 435 ps (max model) and 359 ps (min model) at
+ss_100C_1v60, 236 and 200 ps at tt_025C_1v80, and 151 and 130 ps at
+ff_n40C_1v95 in the base, and within 10 ps of these in the revision
+(``checks/pair_model_CORNER.tsv`` against ``pair_block_CORNER.tsv``).
+
+Base revision:
+
+=====  =============  =====  =========  =========  =======  =======  =======
+Model  Port           Arc    Model ss   Block ss   Opt. ss  Opt. tt  Opt. ff
+=====  =============  =====  =========  =========  =======  =======  =======
+max    sample_data    setup  -0.876 ns  -0.876 ns  0 ps     0 ps     0 ps
+max    sample_valid   setup  0.944 ns   0.944 ns   0 ps     0 ps     0 ps
+max    pkt_in_data    setup  -0.330 ns  -0.330 ns  0 ps     0 ps     0 ps
+max    pkt_in_valid   setup  1.579 ns   1.579 ns   0 ps     0 ps     0 ps
+max    pkt_out_ready  setup  2.083 ns   2.083 ns   0 ps     0 ps     0 ps
+max    pkt_out_data   late   6.765 ns   6.765 ns   0 ps     0 ps     0 ps
+max    pkt_out_valid  late   5.608 ns   5.608 ns   0 ps     0 ps     0 ps
+max    pkt_in_ready   late   6.148 ns   6.148 ns   0 ps     0 ps     0 ps
+max    sample_ready   late   5.721 ns   5.721 ns   0 ps     0 ps     0 ps
+max    clk            tree   4.350 ns   4.350 ns   0 ps     0 ps     0 ps
+min    sample_data    hold   2.375 ns   2.375 ns   0 ps     0 ps     0 ps
+min    sample_valid   hold   1.775 ns   1.775 ns   0 ps     0 ps     0 ps
+min    pkt_in_data    hold   3.212 ns   3.212 ns   0 ps     0 ps     0 ps
+min    pkt_in_valid   hold   2.479 ns   2.479 ns   0 ps     0 ps     0 ps
+min    pkt_out_ready  hold   2.761 ns   2.761 ns   0 ps     0 ps     0 ps
+min    pkt_out_data   early  4.542 ns   4.542 ns   0 ps     0 ps     0 ps
+min    pkt_out_valid  early  5.040 ns   5.040 ns   0 ps     0 ps     0 ps
+min    pkt_in_ready   early  5.504 ns   5.504 ns   0 ps     0 ps     0 ps
+min    sample_ready   early  5.050 ns   5.050 ns   0 ps     0 ps     0 ps
+min    clk            tree   3.075 ns   3.075 ns   0 ps     0 ps     0 ps
+=====  =============  =====  =========  =========  =======  =======  =======
+
+I/O revision:
+
+=====  =============  =====  =========  =========  =======  =======  =======
+Model  Port           Arc    Model ss   Block ss   Opt. ss  Opt. tt  Opt. ff
+=====  =============  =====  =========  =========  =======  =======  =======
+max    sample_data    setup  -0.876 ns  -0.876 ns  0 ps     0 ps     0 ps
+max    sample_valid   setup  0.962 ns   0.962 ns   0 ps     0 ps     0 ps
+max    pkt_in_data    setup  -0.387 ns  -0.387 ns  0 ps     0 ps     0 ps
+max    pkt_in_valid   setup  1.557 ns   1.557 ns   0 ps     0 ps     0 ps
+max    pkt_out_ready  setup  1.149 ns   1.149 ns   0 ps     0 ps     0 ps
+max    pkt_out_data   late   6.784 ns   6.784 ns   0 ps     0 ps     0 ps
+max    pkt_out_valid  late   5.682 ns   5.682 ns   0 ps     0 ps     0 ps
+max    pkt_in_ready   late   6.124 ns   6.124 ns   0 ps     0 ps     0 ps
+max    sample_ready   late   5.726 ns   5.726 ns   0 ps     0 ps     0 ps
+max    clk            tree   4.350 ns   4.350 ns   0 ps     0 ps     0 ps
+min    sample_data    hold   2.372 ns   2.372 ns   0 ps     0 ps     0 ps
+min    sample_valid   hold   1.769 ns   1.769 ns   0 ps     0 ps     0 ps
+min    pkt_in_data    hold   3.214 ns   3.214 ns   0 ps     0 ps     0 ps
+min    pkt_in_valid   hold   2.499 ns   2.499 ns   0 ps     0 ps     0 ps
+min    pkt_out_ready  hold   2.710 ns   2.710 ns   0 ps     0 ps     0 ps
+min    pkt_out_data   early  4.657 ns   4.657 ns   0 ps     0 ps     0 ps
+min    pkt_out_valid  early  5.136 ns   5.136 ns   0 ps     0 ps     0 ps
+min    pkt_in_ready   early  5.467 ns   5.467 ns   0 ps     0 ps     0 ps
+min    sample_ready   early  5.056 ns   5.056 ns   0 ps     0 ps     0 ps
+min    clk            tree   3.075 ns   3.075 ns   0 ps     0 ps     0 ps
+=====  =============  =====  =========  =========  =======  =======  =======
 
 10.3 Estimates
 --------------

@@ -31,4 +31,6 @@ Run   Change                Stage       WNS ns   TNS ns    Hold ns  Overflow  DR
 017   release run           sign-off    +0.625   0.00      +0.102   0         0      501,271    017-release-run
 017   I/O revision          sign-off    +0.270   0.00      +0.099   0         0      501,645    017-release-run
 018   registers kept        sign-off    +0.285   0.00      +0.105   0         0      501,410    018-eco-registers-kept
+019   release 1.1           sign-off    +0.625   0.00      +0.102   0         0      501,271    019-release-run
+019   I/O revision          sign-off    +0.285   0.00      +0.105   0         0      501,410    019-release-run
 ====  ====================  ==========  =======  ========  =======  ========  =====  =========  =====================
