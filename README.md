@@ -166,6 +166,15 @@ arrangements; their flow files stood on the branches `outline-A` and
 `outline-B`, which this repository no longer holds. The review of the
 arrangements is in `doc/design_review.rst`, sections 2 and 3.
 
+Since release 1.1, the main branch holds the changes of release 1.2,
+which have not yet been through a whole run: the unused second ports'
+clocks tied high in the SRAM wrapper, and every port register held within
+100 um of its pins in both revisions, with the floorplan check measuring
+it (`doc/verification.rst`, section 4, gives what was run on them). The
+figures of this README are release 1.1's until that run.
+Since the release, make also keeps the plain timing models (137a842), the
+fix for the test that could not run in run 019.
+
 ## RTL freeze
 
 The RTL is frozen at commit 148e041 ("RTL after the freeze: registers hold
