@@ -191,12 +191,10 @@ holds):
   passed but goals, on the pending die area; the record group passed its
   16 figures.
 - revision, six jobs (``/var/cache/kohat_acq/release_eco``), started at
-  17:05: not finished when this record was committed at 17:59. By then
-  28 groups had passed and none had failed (lock, frozen, design, size,
-  structure, equiv, crossings, bench, grid, antenna, coverage, power,
-  routing, placement, electrical, parasitics, slack, corners, exceptions,
-  clocks, constrained, sdc, macros, ir, gatesim, lvs, mutants, rtl); drc,
-  goals and record had no verdict. Its verdict is not recorded here.
+  17:05, ended at 18:08, after release 1.1's commit: ``SIGNOFF FAIL
+  kohat_acq_eco (not signed off): 30 passed; failed: goals; not
+  applicable: rebuilt, levels, faults``. Every group passed but goals, on
+  the pending die area; the record group passed its 16 figures.
 
 Comparison with run 017
 =======================

@@ -33,9 +33,8 @@ die-area goal (4,811,480 um2 against at most 3,700,000 um2), with the 45%
 utilization target beside it; both stand in `signoff/pending` with their
 cause, the width bound (see Status). `signoff run --release`, whose bars
 count a pending row as a failure, says SIGNOFF FAIL for the base (29 groups pass;
-goals fail on the die area) and for the revision had passed 28 groups and failed none when
-release 1.1 was committed, with drc, goals and record still running
-(`runs/019-release-run.rst`). Of the project's
+goals fail on the die area) and SIGNOFF FAIL for the revision (30 groups pass;
+goals fail on the die area; it ended after release 1.1's commit). Of the project's
 own checks 8 of 9 passed; the one that failed is a test that could not
 run (see Status).
 
