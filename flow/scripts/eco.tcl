@@ -1,7 +1,7 @@
 # ============================================================================
 # eco.tcl : I/O revision on the routed base database, first round
 # ============================================================================
-# Moves the packet-out pins and their port cells on the final base database
+# Moves the packet-out pins on the final base database
 # and routes the touched nets again. The base's repair stage, route_fix.tcl,
 # follows on the result, and fill in finish.tcl.
 
@@ -72,80 +72,16 @@ dict for {pin location} [pin_locations $::env(ECO_PIN_ORDER) $block] {
 }
 puts "[llength $moved_pins] pins moved"
 
-# ---------------------------------------------------------------- port registers
-# The cells from a pin to its register: the port buffer and any repair
-# buffers, then the register itself. An input that fans out before a
-# register, as pkt_out_ready does, takes its buffers only.
-proc port_cells {pin} {
-  set bterm [$::block findBTerm $pin]
-  set output [expr {[$bterm getIoType] eq "OUTPUT"}]
-  set net [$bterm getNet]
-  set cells {}
-  while {1} {
-    set iterms {}
-    foreach iterm [$net getITerms] {
-      if {!$output || [$iterm isOutputSignal]} { lappend iterms $iterm }
-    }
-    if {[llength $iterms] != 1} {
-      if {$output || [llength $cells] == 0} {
-        error "$pin meets [llength $iterms] cells on [$net getName]"
-      }
-      return $cells
-    }
-    set inst [[lindex $iterms 0] getInst]
-    set master [$inst getMaster]
-    if {[$master isSequential]} {
-      return [concat $cells [list $inst]]
-    }
-    if {![regexp {__(clk)?buf_[0-9]+$} [$master getName]]} {
-      if {$output} { error "$pin reaches [$inst getName] before a register" }
-      return $cells
-    }
-    lappend cells $inst
-    set net [[$inst findITerm [expr {$output ? "A" : "X"}]] getNet]
-  }
-}
-
-# Each moved pin takes its port buffers along: they go to the pin's new x
-# and keep their rows, while every other cell is locked. The port registers
-# stay where they are. A register keeps its clock leaf, and the tree is
-# frozen, so a register moved with its pin drags its leaf's wire along: in
-# run 017 the packet-out registers moved to their pins, up to 673 um, the
-# wire of clknet_leaf_162_clk_regs and its neighbours followed them, and
-# 21 clock pins saw up to 266.61 ps of slew at tt_025C_1v80 (bar 150 ps),
-# where the base has none over. The wire from the register to its moved
-# port buffer is the repair stage's to buffer, within the revision's
-# 6.8 ns packet-out budget. At most 40 registers may move; none does.
-set movers {}
-set registers 0
-foreach pin $moved_pins {
-  set box [[lindex [[$block findBTerm $pin] getBPins] 0] getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  foreach inst [port_cells $pin] {
-    if {[[$inst getMaster] isSequential]} continue
-    lassign [$inst getLocation] x y
-    dict set movers $inst [list [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $y]
-  }
-}
-puts "[dict size $movers] port cells move, $registers of them registers"
-if {$registers > 40} {
-  error "$registers port registers would move, at most 40 may"
-}
-
-foreach inst [$block getInsts] {
-  if {![dict exists $movers $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-dict for {inst location} $movers {
-  $inst setLocation {*}$location
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
+# ---------------------------------------------------------------- port cells
+# Every cell stays in place, and only the moved pins' nets are routed again.
+# The base holds each packet-out register within 100 um of both its slots,
+# so the rows at the west end of the north edge are full: in run 020 the
+# port buffers, moved to their pins' new x, were legalized 40 to 90 um
+# down among those registers, and the detailed route of the 72 changed
+# nets still had 4,384 violations after its third iteration. A buffer left
+# by its base slot drives about 90 um more wire to its new pin, and the
+# repair stage that follows buffers any net that the revision's budgets or
+# limits need. No register moves (at most 40 may).
 
 # ---------------------------------------------------------------- route
 reroute_changed $before eco_moved
