@@ -165,14 +165,18 @@ arrangements; their flow files stood on the branches `outline-A` and
 `outline-B`, which this repository no longer holds. The review of the
 arrangements is in `doc/design_review.rst`, sections 2 and 3.
 
-Since release 1.1, the main branch holds the changes of release 1.2,
-which have not yet been through a whole run: the unused second ports'
-clocks tied high in the SRAM wrapper, and every port register held within
-100 um of its pins in both revisions, with the floorplan check measuring
-it (`doc/verification.rst`, section 4, gives what was run on them). The
-figures of this README are release 1.1's until that run.
-Since the release, make also keeps the plain timing models (137a842), the
-fix for the test that could not run in run 019.
+Since release 1.1, the main branch holds the changes of release 1.2: the
+unused second ports' clocks tied high in the SRAM wrapper, and every port
+register held within 100 um of its pins in both revisions, with the
+floorplan check measuring it. Run 020 (`runs/020-release-run.rst`), a
+whole `make signoff` of commit 319b10e, is its release run. Its base
+reads SIGNOFF OPEN with the die-area goal alone open (setup +0.638 ns,
+hold +0.102 ns, 140.53 mW, twelve macro clock pins on the tree, every
+port register within 97.1 um of its pins). Its first attempt at the
+revision was stopped in detailed routing (4,305 violations in the fourth
+iteration), and commit ab771d8 routes only the moved pins' nets; the
+revision is being made again in the same checkout. The figures of this
+README are release 1.1's until that run's record is complete.
 
 ## RTL freeze
 
