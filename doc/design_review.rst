@@ -383,9 +383,10 @@ its findings.
      - ``clk1`` of the eight single-port macros is tied high, with
        ``csb1`` high and ``addr1`` fixed (``rtl/sram_wrapper.sv``;
        specification, section on the memories).
-     - bench, coverage, mutants and the rtl check on the synthesized
-       netlist after the tie-off (``doc/verification.rst``, section 4);
-       the layout of the tie-off awaits the next whole run
+     - bench, coverage, mutants and the rtl check after the tie-off, on
+       the synthesized netlist (``doc/verification.rst``, section 4) and
+       on the final database of run 020, whose tree holds twelve macro
+       clock pins and whose constrained and clocks groups pass
    * - R21
      - A packet-out pin moves 86.5 um west in the late change, and the
        revision moves only buffers, so a register within 100 um of its
@@ -396,4 +397,5 @@ its findings.
        there (``flow/scripts/ports.tcl``, ``global_place.tcl``).
      - the floorplan check's register-to-pin distance on the final
        database of each revision, which fails above 100 um and rejects
-       a register moved away (``tests/cases/check_floorplan``)
+       a register moved away (``tests/cases/check_floorplan``); run 020:
+       at most 97.1 um in the base and 98.1 um in the revision

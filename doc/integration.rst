@@ -9,7 +9,7 @@ Kohat-ACQ integration notes
 Doppler scale of a preamble in a 200 kS/s sample stream. It holds ten
 OpenRAM SRAM macros and about 48,000 synthesized standard cells on a
 core of 2,672.60 by 1,729.92 um, placed 20 um inside the die, so the die
-is 2,713.08 by 1,773.44 um (runs 011 to 017). This is the outline on which the
+is 2,713.08 by 1,773.44 um (runs 011 to 020). This is the outline on which the
 block routes on met1 to met4; it is larger than the 45% utilization of the
 specification gives (section 8.5 of the Kohat-ACQ acquisition engine
 specification). The exact outline and pin positions are those of the LEF
@@ -23,13 +23,14 @@ current top-level floorplan. The revision for the late change moves the
 packet-out link to the west end of the north edge and meets the tighter
 port budgets of that floorplan. The top level uses the revision that
 matches its floorplan. Neither revision is signed off. The figures in
-these notes come from run 019, the run of release 1.1
-(``runs/019-release-run.rst``), unless a section names another run; the
-base's figures in it equal those of run 017, the run of release 1.0. In
-run 019 each revision passes every sign-off group but the die area. The
-revision moves only the port buffers of the packet-out link to the new
-pins and keeps the packet-out registers in their places on their clock
-leaves.
+these notes come from run 020, the run of release 1.2
+(``runs/020-release-run.rst``), unless a section names another run.
+In run 020 each revision passes every sign-off group but the die area.
+The revision moves only the packet-out pins. The port registers and their
+buffers keep their places, each buffer driving about 90 um more wire to
+its new pin, and every port register stands within 100 um of its pin in
+both revisions. The revision was made on run 020's base database after
+the run's first attempt, which also moved the buffers, failed to route.
 
 
 2. Ports and edges
@@ -132,32 +133,35 @@ register and macro clock pin. The block gates the clocks of three of its
 units internally and has no generated clock and no clock output.
 
 The clock's insertion delay at the three sign-off corners is given in the
-next table, as the project's clock report measured it on run 019's final
+next table, as the project's clock report measured it on run 020's final
 base database with the sign-off command's extraction. Each sink's latency
 is taken midway between its early and late arrival, as the port budgets
-count it. The registers' figures are in the first five columns, the
-macros' twenty clock pins in the last.
+count it. The registers' figures are in the first five columns, and the
+twelve macro clock pins on the tree (``clk0`` of every macro and ``clk1``
+of the two working banks) in the last. The eight unused ``clk1`` pins are
+tied high and carry no clock.
 
 ==============  ==========  =========  =========  ========  ===========
 Corner          Mean        Earliest   Latest     Skew      Macros mean
 ==============  ==========  =========  =========  ========  ===========
-ss_100C_1v60    3.735 ns    3.332 ns   4.236 ns   0.904 ns  3.954 ns
-tt_025C_1v80    2.098 ns    1.862 ns   2.367 ns   0.506 ns  2.230 ns
-ff_n40C_1v95    1.384 ns    1.228 ns   1.554 ns   0.326 ns  1.470 ns
+ss_100C_1v60    3.586 ns    3.177 ns   3.989 ns   0.812 ns  3.656 ns
+tt_025C_1v80    2.022 ns    1.774 ns   2.258 ns   0.485 ns  2.073 ns
+ff_n40C_1v95    1.340 ns    1.184 ns   1.492 ns   0.308 ns  1.375 ns
 ==============  ==========  =========  =========  ========  ===========
 
 The revision keeps the base's tree: no clock buffer or gate changes,
-and no register moves. It moves only the port buffers of the packet-out
-link to the new pins, and the 33 packet-out registers keep their places
-on their leaves. In run 019 the revision's clocks group passes at the three corners. The revision's own clock report is
+and no register or port buffer moves. In run 020 the revision's clocks
+group passes at the three corners, and its clock report gives the base's
+insertion within 4 ps. The revision's own clock report is
 ``reports/clock_eco.rpt`` of the run.
 
 The top level balances its registers that talk to the block against the
 mean, from which the port budgets count. The max model carries the tree
 as ``max_clock_tree_path`` on ``clk``, the latest late arrival at a
 register clock pin with the derates, and the min model as
-``min_clock_tree_path``, the earliest early one (base revision, run 019: max 4.350, 2.432 and 1.597 ns, min 3.075,
-1.719 and 1.134 ns at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95). Note that
+``min_clock_tree_path``, the earliest early one (base revision, run 020:
+max 4.088, 2.315 and 1.530 ns, min 2.927, 1.634 and 1.091 ns at
+ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95). Note that
 OpenSTA takes that tree out of the model's arcs when the top's clock is
 ideal, and keeps it when the clock is propagated.
 
@@ -214,8 +218,8 @@ is shorter than a run.
 =======
 
 Every flip-flop but the two of the reset synchronizer lies on one of eight
-scan chains, which run from ``scan_in[i]`` to ``scan_out[i]``. In run 019
-(as in run 017) the chains hold 6,377 flops, one of 798 and seven of 797. The order of
+scan chains, which run from ``scan_in[i]`` to ``scan_out[i]``. In run 020
+the chains hold 6,377 flops, one of 798 and seven of 797. The order of
 the flops on each chain is written by scan stitching to
 ``scan_chains.txt`` in the build folder; the revision keeps the base's
 chains. The modes are set as follows.
@@ -259,14 +263,14 @@ met1 to met4.
 The specification limits the static IR drop to 3% per rail, and the
 top's drop up to the block's straps adds to the block's own drop. The 3%
 is shared as follows. The block takes 0.5% (9 mV at 1.8 V), measured from
-its met5 straps. In run 019 (as in run 017) it dropped 1.1 mV (0.06%) with the straps
+its met5 straps. In run 020 it dropped 0.92 mV (0.05%) with the straps
 held at the supply along their whole length, each SRAM at 8 mW and the
 standard cells at the workload's activity. The top takes the other 2.5%
 (45 mV) to every point of the block's straps. A strap fed only at its two
 ends drops about 8 mV (0.46%) at its middle on its own, which then
 counts to the top's share. That figure is an estimate for 1,670 squares
 of met5 at 0.0285 ohm carrying an even share of the workload's 157.5 mW
-on 63 straps.
+on 63 straps (release 1.1's power; run 020's 140.5 mW gives about 7 mV).
 
 
 9. Keep-outs and halos
@@ -313,15 +317,13 @@ kohat_acq_CORNER_min.lib            timing model for hold at the same corners, w
 kohat_acq_CORNER.spef               parasitics at the same corners (max, nominal, min rules)
 base.pins, eco.pins                 the revision's pin order
 kohat_acq.touched                   revision only: the cells that the late change added,
-                                    resized or moved (run 019: 89 cells; 22 added, 18
-                                    resized, 49 moved), a line each with the name, the
+                                    resized or moved (run 020: 16 cells; 10 added, 6
+                                    resized), a line each with the name, the
                                     revision's master and the change, the master and place
                                     in the base and the place in the revision, in um
 checks/report.txt                   the checks of section 10.1
 checks/kohat_acq_CORNER_plain.lib   the model as write_timing_model gives it, without the
-                                    derates, from which the pair is made; not for use. In
-                                    release 1.1 make removes it once the pair is written
-                                    (run 019), so the folders of that run lack it
+                                    derates, from which the pair is made; not for use
 checks/arcs_CORNER_SIDE.txt         the comparison of each model with the block (section 10.2)
 ==================================  ============================================================
 
@@ -338,7 +340,7 @@ derate names that library.
 ``make views`` and ``make eco-views`` check each folder with
 ``scripts/check_views.sh`` and keep ``checks/report.txt`` only when every
 check passes. Every check rejected a bad input (``tests/checks/run.sh``,
-group ``views``). The next table gives what was checked on run 019's
+group ``views``). The next table gives what was checked on run 020's
 databases and what was not.
 
 ==========  ===============================================  ===============================================
@@ -361,7 +363,7 @@ Liberty     every arc of the sample and packet ports (data,  arcs of the scan po
             (section 10.2)
 SPEF        read by the arc comparison with every driven     compared with the sign-off command's extraction
             net annotated
-GDS         the copy of the database's GDS that run 019's    nothing further in make views
+GDS         the copy of the database's GDS that run 020's    nothing further in make views
             sign-off command checked (DRC, LVS)
 Pin orders  the floorplan check finds each final database's  nothing further
             pins in its file's order, and the LEF matches
@@ -406,48 +408,49 @@ max model is compared on setup and late arrivals, the min model on hold
 and early arrivals, each bit and edge of every sample and packet port
 (``scripts/compare_arcs.py``), and the check fails when any arc is
 optimistic by more than 5 ps. It rejected a pair made without the
-derates (the plain model as both models: 296.8 ps optimistic at
-ss_100C_1v60 on a probe database before run 019) and a max model with
-one setup constraint lowered by 0.1 ns (100.0 ps, run 019;
-``tests/checks/run.sh``, group ``views``). In run 019 the first of those
-tests could not run, because make had removed the plain models.
+derates (the plain model as both models: 412.2 ps optimistic at
+ss_100C_1v60, run 020) and a max model with one setup constraint lowered
+by 0.1 ns (100.0 ps, run 020; ``tests/checks/run.sh``, group
+``views``). In run 019 the first of those tests could not run, because
+make had removed the plain models.
 
 The next tables give each bus's binding bit and the clock tree, the
 model's and the block's figure at ss_100C_1v60, and the model's optimism
 at the three corners (negative: the model is the more pessimistic), for
-run 019. They are printed by ``doc/arc_table.py`` from the views
+run 020. They are printed by ``doc/arc_table.py`` from the views
 folders' ``checks``. After padding, no arc of either revision is more
 than 0.5 ps from the block on its own side. The pads that the plain
-model needed were up to 435 ps (max model) and 359 ps (min model) at
-ss_100C_1v60, 236 and 200 ps at tt_025C_1v80, and 151 and 130 ps at
-ff_n40C_1v95 in the base, and within 10 ps of these in the revision
-(``checks/pair_model_CORNER.tsv`` against ``pair_block_CORNER.tsv``).
+model needed were up to 412 ps (max model) and 300 ps (min model) at
+ss_100C_1v60, 224 and 166 ps at tt_025C_1v80, and 144 and 110 ps at
+ff_n40C_1v95 in the base, and 393 and 301 ps, 215 and 166 ps, and 140
+and 110 ps in the revision (the largest moves that
+``flow/scripts/model_pair.sh`` logs).
 
 Base revision:
 
 =====  =============  =====  =========  =========  =======  =======  =======
 Model  Port           Arc    Model ss   Block ss   Opt. ss  Opt. tt  Opt. ff
 =====  =============  =====  =========  =========  =======  =======  =======
-max    sample_data    setup  -0.876 ns  -0.876 ns  0 ps     0 ps     0 ps
-max    sample_valid   setup  0.944 ns   0.944 ns   0 ps     0 ps     0 ps
-max    pkt_in_data    setup  -0.330 ns  -0.330 ns  0 ps     0 ps     0 ps
-max    pkt_in_valid   setup  1.579 ns   1.579 ns   0 ps     0 ps     0 ps
-max    pkt_out_ready  setup  2.083 ns   2.083 ns   0 ps     0 ps     0 ps
-max    pkt_out_data   late   6.765 ns   6.765 ns   0 ps     0 ps     0 ps
-max    pkt_out_valid  late   5.608 ns   5.608 ns   0 ps     0 ps     0 ps
-max    pkt_in_ready   late   6.148 ns   6.148 ns   0 ps     0 ps     0 ps
-max    sample_ready   late   5.721 ns   5.721 ns   0 ps     0 ps     0 ps
-max    clk            tree   4.350 ns   4.350 ns   0 ps     0 ps     0 ps
-min    sample_data    hold   2.375 ns   2.375 ns   0 ps     0 ps     0 ps
-min    sample_valid   hold   1.775 ns   1.775 ns   0 ps     0 ps     0 ps
-min    pkt_in_data    hold   3.212 ns   3.212 ns   0 ps     0 ps     0 ps
-min    pkt_in_valid   hold   2.479 ns   2.479 ns   0 ps     0 ps     0 ps
-min    pkt_out_ready  hold   2.761 ns   2.761 ns   0 ps     0 ps     0 ps
-min    pkt_out_data   early  4.542 ns   4.542 ns   0 ps     0 ps     0 ps
-min    pkt_out_valid  early  5.040 ns   5.040 ns   0 ps     0 ps     0 ps
-min    pkt_in_ready   early  5.504 ns   5.504 ns   0 ps     0 ps     0 ps
-min    sample_ready   early  5.050 ns   5.050 ns   0 ps     0 ps     0 ps
-min    clk            tree   3.075 ns   3.075 ns   0 ps     0 ps     0 ps
+max    sample_data    setup  -0.608 ns  -0.608 ns  0 ps     0 ps     0 ps
+max    sample_valid   setup  1.170 ns   1.170 ns   0 ps     0 ps     0 ps
+max    pkt_in_data    setup  -0.503 ns  -0.503 ns  0 ps     0 ps     0 ps
+max    pkt_in_valid   setup  0.873 ns   0.873 ns   0 ps     0 ps     0 ps
+max    pkt_out_ready  setup  1.967 ns   1.967 ns   0 ps     0 ps     0 ps
+max    pkt_out_data   late   5.625 ns   5.625 ns   0 ps     0 ps     0 ps
+max    pkt_out_valid  late   5.353 ns   5.353 ns   0 ps     0 ps     0 ps
+max    pkt_in_ready   late   5.382 ns   5.381 ns   0 ps     0 ps     0 ps
+max    sample_ready   late   5.382 ns   5.382 ns   0 ps     0 ps     0 ps
+max    clk            tree   4.088 ns   4.088 ns   0 ps     0 ps     0 ps
+min    sample_data    hold   2.313 ns   2.313 ns   0 ps     0 ps     0 ps
+min    sample_valid   hold   1.520 ns   1.520 ns   0 ps     0 ps     0 ps
+min    pkt_in_data    hold   2.167 ns   2.167 ns   0 ps     0 ps     0 ps
+min    pkt_in_valid   hold   2.316 ns   2.316 ns   0 ps     0 ps     0 ps
+min    pkt_out_ready  hold   2.549 ns   2.549 ns   0 ps     0 ps     0 ps
+min    pkt_out_data   early  4.467 ns   4.467 ns   0 ps     0 ps     0 ps
+min    pkt_out_valid  early  4.753 ns   4.753 ns   0 ps     0 ps     0 ps
+min    pkt_in_ready   early  4.791 ns   4.791 ns   0 ps     0 ps     0 ps
+min    sample_ready   early  4.798 ns   4.798 ns   0 ps     0 ps     0 ps
+min    clk            tree   2.927 ns   2.927 ns   0 ps     0 ps     0 ps
 =====  =============  =====  =========  =========  =======  =======  =======
 
 I/O revision:
@@ -455,26 +458,26 @@ I/O revision:
 =====  =============  =====  =========  =========  =======  =======  =======
 Model  Port           Arc    Model ss   Block ss   Opt. ss  Opt. tt  Opt. ff
 =====  =============  =====  =========  =========  =======  =======  =======
-max    sample_data    setup  -0.876 ns  -0.876 ns  0 ps     0 ps     0 ps
-max    sample_valid   setup  0.962 ns   0.962 ns   0 ps     0 ps     0 ps
-max    pkt_in_data    setup  -0.387 ns  -0.387 ns  0 ps     0 ps     0 ps
-max    pkt_in_valid   setup  1.557 ns   1.557 ns   0 ps     0 ps     0 ps
-max    pkt_out_ready  setup  1.149 ns   1.149 ns   0 ps     0 ps     0 ps
-max    pkt_out_data   late   6.784 ns   6.784 ns   0 ps     0 ps     0 ps
-max    pkt_out_valid  late   5.682 ns   5.682 ns   0 ps     0 ps     0 ps
-max    pkt_in_ready   late   6.124 ns   6.124 ns   0 ps     0 ps     0 ps
-max    sample_ready   late   5.726 ns   5.726 ns   0 ps     0 ps     0 ps
-max    clk            tree   4.350 ns   4.350 ns   0 ps     0 ps     0 ps
-min    sample_data    hold   2.372 ns   2.372 ns   0 ps     0 ps     0 ps
-min    sample_valid   hold   1.769 ns   1.769 ns   0 ps     0 ps     0 ps
-min    pkt_in_data    hold   3.214 ns   3.214 ns   0 ps     0 ps     0 ps
-min    pkt_in_valid   hold   2.499 ns   2.499 ns   0 ps     0 ps     0 ps
-min    pkt_out_ready  hold   2.710 ns   2.710 ns   0 ps     0 ps     0 ps
-min    pkt_out_data   early  4.657 ns   4.657 ns   0 ps     0 ps     0 ps
-min    pkt_out_valid  early  5.136 ns   5.136 ns   0 ps     0 ps     0 ps
-min    pkt_in_ready   early  5.467 ns   5.467 ns   0 ps     0 ps     0 ps
-min    sample_ready   early  5.056 ns   5.056 ns   0 ps     0 ps     0 ps
-min    clk            tree   3.075 ns   3.075 ns   0 ps     0 ps     0 ps
+max    sample_data    setup  -0.609 ns  -0.609 ns  0 ps     0 ps     0 ps
+max    sample_valid   setup  1.169 ns   1.169 ns   0 ps     0 ps     0 ps
+max    pkt_in_data    setup  -0.502 ns  -0.502 ns  0 ps     0 ps     0 ps
+max    pkt_in_valid   setup  0.873 ns   0.873 ns   0 ps     0 ps     0 ps
+max    pkt_out_ready  setup  1.302 ns   1.302 ns   0 ps     0 ps     0 ps
+max    pkt_out_data   late   5.590 ns   5.590 ns   0 ps     0 ps     0 ps
+max    pkt_out_valid  late   5.375 ns   5.375 ns   0 ps     0 ps     0 ps
+max    pkt_in_ready   late   5.386 ns   5.385 ns   0 ps     0 ps     0 ps
+max    sample_ready   late   5.384 ns   5.384 ns   0 ps     0 ps     0 ps
+max    clk            tree   4.089 ns   4.089 ns   0 ps     0 ps     0 ps
+min    sample_data    hold   2.314 ns   2.314 ns   0 ps     0 ps     0 ps
+min    sample_valid   hold   1.521 ns   1.521 ns   0 ps     0 ps     0 ps
+min    pkt_in_data    hold   2.169 ns   2.169 ns   0 ps     0 ps     0 ps
+min    pkt_in_valid   hold   2.318 ns   2.318 ns   0 ps     0 ps     0 ps
+min    pkt_out_ready  hold   2.567 ns   2.567 ns   0 ps     0 ps     0 ps
+min    pkt_out_data   early  4.506 ns   4.506 ns   0 ps     0 ps     0 ps
+min    pkt_out_valid  early  4.779 ns   4.779 ns   0 ps     0 ps     0 ps
+min    pkt_in_ready   early  4.796 ns   4.796 ns   0 ps     0 ps     0 ps
+min    sample_ready   early  4.800 ns   4.800 ns   0 ps     0 ps     0 ps
+min    clk            tree   2.933 ns   2.933 ns   0 ps     0 ps     0 ps
 =====  =============  =====  =========  =========  =======  =======  =======
 
 10.3 Estimates

@@ -629,7 +629,7 @@ pointers, and the 33 packet-out registers, whose load enables
 centre) of each of its pins. A packet-out register stands within 100 um
 of its pin in both revisions, that is of its base slot and of its slot in
 the late change 94 slots (86.5 um) west, because the late change moves
-only the port buffers (section 11). Global placement sets each such
+no cell (section 11). Global placement sets each such
 register on a free site of the rows within 100 um of the north edge that
 brings its farthest pin nearest, with room for its widest drive strength,
 and holds it there to the end of the flow (``flow/scripts/ports.tcl``,
@@ -915,9 +915,12 @@ repairs timing. The clock tree is frozen, and no clock buffer or gate is
 added, moved or resized, and the macros stay in place. Up to 40 port flops
 may move. The revision moves none: the 33 output registers of the
 packet-out link keep their places, clock leaves and positions in their
-scan chains, and only the port buffers move to the new pins, since a
-register moved with its pin drags its leaf's clock wire after it (run 017:
-266.61 ps of clock slew at tt_025C_1v80, 673 um from its leaf buffer).
+scan chains, since a register moved with its pin drags its leaf's clock
+wire after it (run 017: 266.61 ps of clock slew at tt_025C_1v80, 673 um
+from its leaf buffer). Their port buffers stay in place too, and each
+drives about 90 um more wire to its new pin. The rows by the new slots are
+held by the port registers, and buffers moved there were legalized up to
+90 um from the edge, where their nets did not route (run 020).
 Since the base places each of them within 100 um of both its slots
 (section 8.2), they stay within 100 um of their pins in the revision. At
 most 800 cells are added, resized or moved. The revised netlist must stay

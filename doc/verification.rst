@@ -238,5 +238,12 @@ and stopped there. What it showed, read in its logs:
   it, and the stage stopped. Commit 300b4e7 repeats that step up to three
   times; it has not been run through the detailed route since.
 
-The tree's figures at the three corners, power, and the final
-register-to-pin distances of both revisions need the next whole run.
+Run 020, the whole ``make signoff`` of commit 319b10e, then built the
+layout of both changes (``runs/020-release-run.rst``). Its clock tree left
+the eight tied ``clk1`` pins out and holds twelve macro clock pins, the
+sign-off command's constrained and clocks groups passed, and bench,
+coverage, mutants, gatesim and rtl passed on the final database. The
+route stage's gate-pin diodes were needed twice, at the same two gates,
+before the last antenna net routed clean. The floorplan check measured
+every port register within 97.1 um of its pins on the base's final
+database.

@@ -33,4 +33,7 @@ Run   Change                Stage       WNS ns   TNS ns    Hold ns  Overflow  DR
 018   registers kept        sign-off    +0.285   0.00      +0.105   0         0      501,410    018-eco-registers-kept
 019   release 1.1           sign-off    +0.625   0.00      +0.102   0         0      501,271    019-release-run
 019   I/O revision          sign-off    +0.285   0.00      +0.105   0         0      501,410    019-release-run
+020   release 1.2           sign-off    +0.638   0.00      +0.102   0         0      498,297    020-release-run
+020   I/O rev., buffers     eco route   --       --        --       0         4,305  --         020-release-run
+020   I/O rev., pins only   sign-off    +0.193   0.00      +0.103   0         0      498,365    020-release-run
 ====  ====================  ==========  =======  ========  =======  ========  =====  =========  =====================

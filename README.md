@@ -12,75 +12,135 @@ valid/ready links.
 
 ![layout](runs/layout.png)
 
-The picture shows the routed base revision of run 019, the release run of
-release 1.1 (metals met1 to met5): three tiers of SRAM macros, the logic
+The picture shows the routed base revision of run 020, the release run of
+release 1.2 (metals met1 to met5): three tiers of SRAM macros, the logic
 in the two bands between them, and the met4 and met5 supply straps.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is tag `v1.1`. Its figures come from run 019
-(`runs/019-release-run.rst`): one `make signoff` in a clean clone of
-commit a7cda29 with an empty build folder and eight threads, left alone
-from start to end. The release commit differs from a7cda29 only in docs
-(the README, the integration notes, the specification's section on the
-late change, the review table and `doc/arc_table.py`, which prints the
-integration notes' tables), `runs/` and `signoff/pending`; no flow stage
-reads any of them.
+Release 1.2 is tag `v1.2`. Its figures come from run 020
+(`runs/020-release-run.rst`): one `make signoff` in a clean clone of
+commit 319b10e with an empty build folder and eight threads, left alone
+through the base's sign-off, and the revision made again in that checkout
+at commit ab771d8, whose only flow change is the revision's script. The
+release commit differs from ab771d8 only in docs (the README, the
+integration notes, the specification's sections on the tiers and the late
+change, the verification notes, the review table), `runs/` and
+`signoff/pending`.
 
-**The design is not signed off.** Both revisions read SIGNOFF OPEN: every
-group that measures them passes, and the one open item of each is the
-die-area goal (4,811,480 um2 against at most 3,700,000 um2), with the 45%
-utilization target beside it; both stand in `signoff/pending` with their
-cause, the width bound (see Status). `signoff run --release`, whose bars
-count a pending row as a failure, says SIGNOFF FAIL for the base (29 groups pass;
-goals fail on the die area) and SIGNOFF FAIL for the revision (30 groups pass;
-goals fail on the die area; it ended after release 1.1's commit). Of the project's
-own checks 8 of 9 passed; the one that failed is a test that could not
-run (see Status).
+**The design is not signed off.** The base reads SIGNOFF OPEN: every
+group that measures it passes, and its one open item is the die-area goal
+(4,811,480 um2 against at most 3,700,000 um2), with the 45% utilization
+target beside it; both stand in `signoff/pending` with their cause, the
+width bound (see Status). The revision reads SIGNOFF OPEN on the same goal alone, frozen and clocks among its 29 passing groups. `signoff run --release`, whose
+bars count a pending row as a failure, says SIGNOFF FAIL for the base (29
+groups pass; goals fail on the die area) and SIGNOFF FAIL for the revision (30 groups pass; goals fail on the die area). Of the project's
+own checks all nine passed, run target by target in the run's checkout,
+since `make signoff` had stopped after the revision's first attempt.
 
-Release 1.1 changes two things against release 1.0 (tag `v1.0`, run
-017). The I/O revision keeps the packet-out registers in place on their
-clock leaves and moves only the port buffers to the new pins, which
-closes the clock slew that failed it in run 017 (266.61 ps). The
-hand-off views give a pair of timing models at each corner, a max model
-with the late derates for setup and a min model with the early derates
-for hold, each compared with the block's own timing in `make views` and
-`make eco-views` (integration notes, section 10.2). The base's layout
-did not change: every figure of run 019's base equals run 017's.
+The revision differs from release 1.1's in how it was made, not in its
+pins or budgets. Run 020's first attempt moved the port buffers to the
+new pins as release 1.1 did, and its detailed route did not converge,
+because the rows by the new slots are now taken by the port registers;
+the revision now moves only the pins (commit ab771d8) and was made again
+in the same checkout. So the revision's figures come from run 020's
+checkout at ab771d8 and its base database, not from one uninterrupted
+`make signoff` (`runs/020-release-run.rst`).
+
+Release 1.2 changes two things against release 1.1 (tag `v1.1`, run 019),
+and both change the base's layout:
+
+- The unused second ports of the eight single-port macros have their
+  `clk1` tied high in the SRAM wrapper, with `csb1` high, so twelve macro
+  clock pins are on the tree instead of twenty (specification, section 6,
+  says why high and not low). This is an RTL change after
+  the freeze (commit 8bdcb4d, see RTL freeze).
+- Every port register stands within 100 um of its pin in both revisions,
+  and each packet-out register within 100 um of both its base slot and its
+  slot in the late change; the floorplan check measures it on the final
+  database of each revision (specification, section 8.2). In release 1.1
+  the packet-in registers stood up to 1,476.6 um and the packet-out
+  registers up to 1,049.0 um from their pins.
+
+The next table sets release 1.1 beside release 1.2, as
+`doc/release_table.py` prints it from the two runs' build folders (the
+clock tree's sinks, buffers and wire from `scripts/clock_tree_stats.py`,
+the register-to-pin distances from the floorplan check, run for run 019
+with this release's scripts).
+
+| Figure | Run 019 (release 1.1) | Run 020 (release 1.2) |
+|---|---|---|
+| base: power on the workload | 157.67 mW | 140.53 mW |
+| base: clock power | 18.04 mW | 17.32 mW |
+| base: clock sinks (macro clock pins) | 6,399 (20) | 6,391 (12) |
+| base: tree buffers (dummy loads) | 807 (664) | 803 (665) |
+| base: tree wire | 145,303 um | 133,114 um |
+| base: register skew, ss_100C_1v60 | 0.904 ns | 0.812 ns |
+| base: mean insertion, ss_100C_1v60 | 3.735 ns | 3.586 ns |
+| base: register skew, tt_025C_1v80 | 0.506 ns | 0.485 ns |
+| base: mean insertion, tt_025C_1v80 | 2.098 ns | 2.022 ns |
+| base: register skew, ff_n40C_1v95 | 0.326 ns | 0.308 ns |
+| base: mean insertion, ff_n40C_1v95 | 1.384 ns | 1.340 ns |
+| base: pkt_in register to pin, mean / worst | 1088 / 1476.6 um | 71 / 93.1 um |
+| base: pkt_out register to pin, mean / worst | 274 / 1049.0 um | 70 / 97.1 um |
+| base: sample register to pin, mean / worst | 173 / 237.7 um | 59 / 87.8 um |
+| base: port register distance check | FAIL | PASS |
+| base: setup slack, ss_100C_1v60 | +0.625 ns | +0.638 ns |
+| base: hold slack, ff_n40C_1v95 | +0.102 ns | +0.102 ns |
+| revision: power on the workload | 157.67 mW | 140.53 mW |
+| revision: clock power | 18.04 mW | 17.32 mW |
+| revision: clock sinks (macro clock pins) | 6,399 (20) | 6,391 (12) |
+| revision: tree buffers (dummy loads) | 807 (664) | 803 (665) |
+| revision: tree wire | 145,316 um | 133,076 um |
+| revision: register skew, ss_100C_1v60 | 0.904 ns | 0.807 ns |
+| revision: mean insertion, ss_100C_1v60 | 3.736 ns | 3.590 ns |
+| revision: register skew, tt_025C_1v80 | 0.504 ns | 0.481 ns |
+| revision: mean insertion, tt_025C_1v80 | 2.098 ns | 2.024 ns |
+| revision: register skew, ff_n40C_1v95 | 0.325 ns | 0.308 ns |
+| revision: mean insertion, ff_n40C_1v95 | 1.385 ns | 1.341 ns |
+| revision: pkt_in register to pin, mean / worst | 1088 / 1476.6 um | 71 / 93.1 um |
+| revision: pkt_out register to pin, mean / worst | 334 / 1135.5 um | 82 / 98.1 um |
+| revision: sample register to pin, mean / worst | 173 / 237.7 um | 59 / 87.8 um |
+| revision: port register distance check | FAIL | PASS |
+| revision: setup slack, ss_100C_1v60 | +0.285 ns | +0.193 ns |
+| revision: hold slack, ff_n40C_1v95 | +0.105 ns | +0.103 ns |
+| revision: cells touched (bound 800) | 89 (22 added, 49 moved, 18 resized) | 16 (10 added, 6 resized) |
+| revision: flops touched (bound 40) | 0 | 0 |
 
 ## Targets and results
 
 The table gives each target of the specification against the figure
-measured on the routed design of run 019, commit a7cda29. The sign-off
+measured on the routed design of run 020, commit 319b10e. The sign-off
 command's figures are in `runs/signoff.csv`; "own checks" are the
 project's scripts, which `make signoff` runs after both sign-off runs.
 
 | Target | Specification | Measured, base revision | Source |
 |---|---|---|---|
-| Core clock | 80 MHz at ss_100C_1v60 with 5% OCV, hold also at ff_n40C_1v95 | setup +0.625 ns, hold +0.102 ns, in both modes at all three corners | run 019, slack |
-| All sign-off checks | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 28 groups pass; goals open on the die area (pending) | run 019 |
-| Throughput | a block within 102,400 cycles | 91,071 cycles (FIGURE block_cycles), also on the final netlist | run 019, bench, gatesim |
-| Cells | about 37,000 (bar 74,000) | 47,899 synthesized; 501,271 um2 of cells at the end | run 019, size |
-| Scan | eight chains, 20 MHz shift | eight chains, one of 798 and seven of 797 flops, stitched by placement; the shift simulation of the final netlist passes, and the four-state simulation has the control outputs known from cycle 3 | run 019, own checks |
+| Core clock | 80 MHz at ss_100C_1v60 with 5% OCV, hold also at ff_n40C_1v95 | setup +0.638 ns, hold +0.102 ns, in both modes at all three corners | run 020, slack |
+| All sign-off checks | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 28 groups pass; goals open on the die area (pending) | run 020 |
+| Throughput | a block within 102,400 cycles | 91,071 cycles (FIGURE block_cycles), also on the final netlist | run 020, bench, gatesim |
+| Cells | about 37,000 (bar 74,000) | 47,899 synthesized; 498,297 um2 of cells at the end | run 020, size |
+| Scan | eight chains, 20 MHz shift | eight chains, one of 798 and seven of 797 flops, stitched by placement; the shift simulation of the final netlist passes, and the four-state simulation has the control outputs known from cycle 3 | run 020, own checks |
 | Clock gating | resampler, FFT and peak engine | three sdlclkp gates, SCE on scan_en | RTL |
-| Clock tree | one tree, root near the die centre | insertion 3.735 ns mean for the registers at ss_100C_1v60 (2.098 at tt, 1.384 at ff), register skew 0.904 ns at ss; every clock pin within the slew limits at the three corners (the clocks group passes) | run 019, clocks, own checks |
-| Uncertainty | setup 375 ps, hold 50 ps | in both modes' SDC; the sdc check passes | run 019, sdc |
-| Port budgets | 4.4 ns sample, 5.0 ns packet links | in the SDC through at_mean_arrival; met | run 019, sdc, slack |
-| SRAM pin registers | within 100 um of their pins | 828 pins, mean 19 um, worst 40 um, on the final database | run 019, floorplan check |
-| Rectangle | about 1.6:1 | die 2,713.08 x 1,773.44 um, core 2,672.60 x 1,729.92 um, 1.545:1 | run 019 |
-| Utilization | 45% of the area macros and halos leave | 19.1% at the floorplan: open | runs 002, 004 to 019 |
-| Signal layers | met1 to met4, met5 for the grid | met1 to met4, 3.29 m of wire, no router violation, no antenna violation | run 019, routing, antenna |
-| Electrical | the SDC's 1 ns slew and Liberty's limits | no pin over its limit at the three corners | run 019, electrical |
-| Static IR drop | within 3% per rail, SRAMs at 8 mW | 1.03 mV on VPWR and 1.10 mV on VGND, 0.06%, with the grid fed over all its top straps | run 019, ir |
-| Power | reported | 157.7 mW on the workload | run 019, power |
-| DRC and LVS | clean | clean (SRAMs as black boxes; density not checked) | run 019, drc, lvs |
-| Coverage | 90% of lines and branches | the coverage group passes (3 of 3 items) | run 019, coverage |
-| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30 caught (2 more equivalent), 18 of 20 in control logic | run 019, mutants |
+| Clock tree | one tree, root near the die centre | insertion 3.586 ns mean for the registers at ss_100C_1v60 (2.022 at tt, 1.340 at ff), register skew 0.812 ns at ss; twelve macro clock pins on the tree, the eight unused ones tied high; every clock pin within the slew limits at the three corners (the clocks group passes) | run 020, clocks, own checks |
+| Uncertainty | setup 375 ps, hold 50 ps | in both modes' SDC; the sdc check passes | run 020, sdc |
+| Port budgets | 4.4 ns sample, 5.0 ns packet links | in the SDC through at_mean_arrival; met | run 020, sdc, slack |
+| Port registers | at their pins (specification, section 8.2: within 100 um) | 153 registers, worst 97.1 um (packet in 93.1, packet out 97.1, sample 87.8) on the final database | run 020, floorplan check |
+| SRAM pin registers | within 100 um of their pins | 828 pins, mean 20 um, worst 41 um, on the final database | run 020, floorplan check |
+| Rectangle | about 1.6:1 | die 2,713.08 x 1,773.44 um, core 2,672.60 x 1,729.92 um, 1.545:1 | run 020 |
+| Utilization | 45% of the area macros and halos leave | 19.1% at the floorplan: open | runs 002, 004 to 020 |
+| Signal layers | met1 to met4, met5 for the grid | met1 to met4, 3.20 m of wire, no router violation, no antenna violation | run 020, routing, antenna |
+| Electrical | the SDC's 1 ns slew and Liberty's limits | no pin over its limit at the three corners | run 020, electrical |
+| Static IR drop | within 3% per rail, SRAMs at 8 mW | 0.92 mV on VPWR and 0.91 mV on VGND, 0.05%, with the grid fed over all its top straps | run 020, ir |
+| Power | reported | 140.5 mW on the workload (157.7 mW in release 1.1; an estimate, since the SRAMs' power rests on their typical view) | run 020, power |
+| DRC and LVS | clean | clean (SRAMs as black boxes; density not checked) | run 020, drc, lvs |
+| Coverage | 90% of lines and branches | lines 98.78%, branches 97.97%; the coverage group passes | run 020, coverage |
+| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30 caught (2 more equivalent), 18 of 20 in control logic | run 020, mutants |
 
 The I/O revision moves the 34 packet-out pins into the reserved slots at
 the west end of the north edge, with the revision's budgets (5.6 ns
 sample, 6.25 ns packet in, 6.8 ns packet out), on the frozen base of the
-same run (`flow/scripts/eco.tcl`). A pin move needs no RTL or test
+same run (`flow/scripts/eco.tcl`, made at commit ab771d8). A pin move needs no RTL or test
 change, so the repository has no `eco/` patch, and the flow has no step
 that applies one: a patch would be applied with `git apply` to a copy of
 the checkout, and `make eco-views` run in that copy; that step is not
@@ -88,40 +148,40 @@ written.
 
 | Target | Revision's bar | Measured, I/O revision | Source |
 |---|---|---|---|
-| Pin order | packet out in the 34 reserved slots (`flow/pins/eco.pins`) | 34 pins moved, 49 port buffers with them, no register moved (bound 40); the floorplan check passes the order | run 019, own checks |
-| Frozen base | ports, clock tree, logic and outline kept | the frozen check passes; 89 cells touched (22 added, 18 resized, 49 moved), bound 800; listed in `kohat_acq.touched` | run 019, frozen |
-| Port budgets | 5.6 ns sample, 6.25 ns packet in, 6.8 ns packet out | met: setup +0.285 ns, hold +0.105 ns | run 019, slack, sdc |
-| Clock tree | the base's tree, frozen | every clock pin within the slew limits at the three corners (the clocks group passes) | run 019, clocks |
-| All sign-off checks | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 29 groups pass, frozen among them; goals open on the die area (pending) | run 019 |
+| Pin order | packet out in the 34 reserved slots (`flow/pins/eco.pins`) | 34 pins moved; no register or port buffer moved (bound 40 port flops); the floorplan check passes the order | run 020, own checks |
+| Port registers | within 100 um of their pins | 153 registers, worst 98.1 um on the final database | run 020, floorplan check |
+| Frozen base | ports, clock tree, logic and outline kept | the frozen check passes; 16 cells touched (10 added, 6 resized), bound 800; listed in `kohat_acq.touched` | run 020, frozen |
+| Port budgets | 5.6 ns sample, 6.25 ns packet in, 6.8 ns packet out | met: setup +0.193 ns, hold +0.103 ns | run 020, slack, sdc |
+| Clock tree | the base's tree, frozen | the base's tree, register skew 0.807 ns at ss; every clock pin within the slew limits at the three corners (the clocks group passes) | run 020, clocks |
+| All sign-off checks | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 29 groups pass, frozen among them; goals open on the die area (pending) | run 020 |
 
 ## Status
 
-The design is not signed off. In run 019 the base revision passes every
-group that measures it: setup +0.625 ns and hold +0.102 ns in both modes
+The design is not signed off. In run 020 the base revision passes every
+group that measures it: setup +0.638 ns and hold +0.102 ns in both modes
 at the three corners, no pin over its slew or capacitance limit, the
-clock tree within its slew and skew bars (the tree step parts every leaf
-wider than 200 um), clean DRC, LVS, antenna and routing. Every one of its
-figures equals run 017's. The I/O revision, remade on that base by script,
-passes every group that measures it too: it moves the 34 packet-out pins
-and their 49 port buffers and no register, meets its port budgets (setup
-+0.285 ns, hold +0.105 ns), touches 89 cells (bound 800) and changes no
-clock buffer or gate; the clock slew that failed it in run 017 (266.61 ps
-on the moved registers' leaves) is gone. The one open item of each
-revision is the die-area goal, with the utilization target beside it;
-both stand in `signoff/pending` with their cause. The views of both
-revisions pass their checks, the max and min timing models of each corner
-among them (integration notes, section 10.2).
+clock tree within its slew and skew bars, clean DRC, LVS, antenna and
+routing, and every port register within 97.1 um of its pins. The unused
+second ports' clocks are tied high, so the tree serves 6,379 register and
+12 macro clock pins, and the workload's power fell from 157.7 to 140.5 mW.
+The I/O revision, made on that base by script, passes every group that
+measures it too: it moves the 34 packet-out pins and no cell, meets its
+port budgets (setup +0.193 ns, hold +0.103 ns), touches 16 cells (bound
+800) and changes no clock buffer or gate. The one open item of each revision is the die-area goal,
+with the utilization target beside it; both stand in `signoff/pending`
+with their cause. The views of both revisions pass their checks, the max
+and min timing models of each corner among them (integration notes,
+section 10.2).
 
-The project's own checks, run after both sign-off runs, passed 8 of 9:
-the backend checks' own tests rejected 13 of their 14 bad inputs, and one
-of them, `views_no_derates`, could not run, because make had removed the
-plain timing models that it reads as intermediate files. That test is a
-listed miss of release 1.1, so `make signoff` ended with an error; the
-fix came after the release (`runs/019-release-run.rst`).
+The project's own checks passed on both revisions: the clock reports, the
+scan shift and four-state simulations, the views with their timing
+models, the floorplan checks and the backend checks' own tests, whose
+bad inputs were all rejected, `views_no_derates` among them, the test
+that could not run in release 1.1 (`runs/020-release-run.rst`).
 
 The flow runs: synthesis, scan insertion, floorplan (three tiers of SRAMs
 with 240 um logic bands), power grid, placement with the SRAM pin
-registers held at their pins, scan stitching by placement, the clock tree
+registers and the port registers held at their pins, scan stitching by placement, the clock tree
 (every register on a leaf, a register that the tree builder leaves on a
 branch net given a leaf buffer of its own, and every leaf wider than
 200 um parted), global route with the edge strips closed and repair on
@@ -132,9 +192,9 @@ route with its antenna rounds, and one post-route repair stage
 timed on a fresh extraction of the routed database in sessions of its
 own (`extract.tcl`, whose SPEF of run 011's final database was byte for
 byte the command's own), and routes the changed nets again after each
-round; in run 019, as in run 017, it ended after three rounds with no miss. Fill, GDS and
+round; in run 020 it ended after three rounds with no miss. Fill, GDS and
 the hand-off views follow. The I/O revision is made by script on the
-final base database (`flow/scripts/eco.tcl`): pins and port buffers move,
+final base database (`flow/scripts/eco.tcl`): the pins move, and
 their nets are routed again by the same procedure (`route_eco.tcl`), and
 the same repair stage follows with the revision's budgets.
 
@@ -154,7 +214,7 @@ of the tiers, at 43.4%, and its global route overflowed by 46,191; run
 put the 1 kB banks at the middle tier's ends on a 3.64 mm2 die, and its
 global placement diverged at densities 0.60 to 0.70, so it was never
 placed. The best outline that routes is 4,811,480 um2 (2,713.08 x
-1,773.44 um, 240 um bands; runs 010, 011, 014, 017 and 019), at 19.1% of
+1,773.44 um, 240 um bands; runs 010, 011, 014, 017, 019 and 020), at 19.1% of
 the area that macros and halos leave. At about 1.6:1 the tiers could
 reach a die about 1,705 to 1,725 um tall, 4.63 to 4.68 mm2 at the routed
 width, only with bands of about 206 to 216 um, close to the 200 um bands
@@ -164,19 +224,6 @@ outline is being attempted. The records
 arrangements; their flow files stood on the branches `outline-A` and
 `outline-B`, which this repository no longer holds. The review of the
 arrangements is in `doc/design_review.rst`, sections 2 and 3.
-
-Since release 1.1, the main branch holds the changes of release 1.2: the
-unused second ports' clocks tied high in the SRAM wrapper, and every port
-register held within 100 um of its pins in both revisions, with the
-floorplan check measuring it. Run 020 (`runs/020-release-run.rst`), a
-whole `make signoff` of commit 319b10e, is its release run. Its base
-reads SIGNOFF OPEN with the die-area goal alone open (setup +0.638 ns,
-hold +0.102 ns, 140.53 mW, twelve macro clock pins on the tree, every
-port register within 97.1 um of its pins). Its first attempt at the
-revision was stopped in detailed routing (4,305 violations in the fourth
-iteration), and commit ab771d8 routes only the moved pins' nets; the
-revision is being made again in the same checkout. The figures of this
-README are release 1.1's until that run's record is complete.
 
 ## RTL freeze
 
@@ -188,6 +235,14 @@ product are constant or copies, and only the others are now registered.
 That commit leaves every output unchanged; bench, coverage and mutants
 passed on it. After the freeze an RTL change needs a reason from a report,
 a review or a failing test, and its commit message gives that reason.
+
+One RTL change followed the freeze: commit 8bdcb4d ties `clk1` of the
+eight single-port macros high in the SRAM wrapper. Its reason, in its
+commit message, is run 017's clock report, where four of those clock pins
+saw 187 to 221 ps of slew on wire up to 560 um long. Bench, coverage,
+mutants and the rtl check passed on it without a layout
+(`doc/verification.rst`, section 4), and again in run 020 on the final
+database.
 
 ## Levels
 
@@ -206,15 +261,16 @@ them:
   before the next one mends it (run 015: +0.424 ns at the first round's
   start, -0.156 ns at the second's, +0.420 ns at the end; on run 011's
   database a first-round split took setup from -0.96 to -5.43 ns). In
-  runs 017 and 019 it needed three rounds on the base, and in run 019 two on the
-  revision.
+  runs 017, 019 and 020 it needed three rounds on the base, and in run
+  019 two on the revision (run 020: two).
 - The clock tree builder bounds a leaf's load but not its span; the tree
   step parts every leaf wider than 200 um (`LEAF_SPAN`) with a copy of its
-  buffer on the same parent net. In runs 017 and 019 it parted 16 leaves and left
-  8 whose far part lies on a macro or its halo (the unused ports' clock
-  pins); the clocks group passes on the base. Register skew is 0.904 ns
-  and mean insertion 3.735 ns at ss_100C_1v60 (`make clock-report`):
-  one tree from the die centre to the corners of a 2.7 mm die.
+  buffer on the same parent net. In run 020 it parted 11 leaves and left
+  one, the clock pin's own branch (in runs 017 and 019, 16 and 8, whose
+  far parts lay on the unused ports' clock pins); the clocks group passes
+  on the base. Register skew is 0.812 ns and mean insertion 3.586 ns at
+  ss_100C_1v60 (`make clock-report`): one tree from the die centre to
+  the corners of a 2.7 mm die.
 - A diode that repair_antennas cannot legalize (a gate pin on a macro edge
   that faces the die edge, with no row in reach) is moved to its net's
   driver. That serves a tie net, whose driver has no diffusion and where
@@ -222,20 +278,20 @@ them:
   cell's end; on another net a diode there may not protect the pin, and
   the antenna check after the next detailed route is then what catches it
   (the stage stops on any antenna net).
-- The command's rtl check passes, but says that 186 of its 19,745 compare
-  points (u_fft_engine.full_ii[6], full_ir[6] and others) rest on 20,000
-  random cycles rather than a proof (runs 017 and 019).
+- The command's rtl check passes, but says that 185 of its 19,745 compare
+  points (u_fft_engine.full_ii[6], full_ii[7] and others) rest on 20,000
+  random cycles rather than a proof (run 020; 186 in runs 017 and 019).
 - Global routing keeps a lane of 6.9 um open along each macro that faces
   the die edge, for the unused ports' pins there; a long net can still
   take that lane, and legalization moved 21 cells more than 50 um
-  (at most 438 um) from their place at global routing in runs 017 and 019.
-- The output ports' registers are not at their pins in the base: on the
-  final database of runs 017 and 019 (the same layout) the 33 packet-out registers stand 113 to 1,045 um
-  (Manhattan) from their pins, and pkt_in_ready's 445 um (a probe of the
-  database, not a check of the project). The port budgets are met with
-  that wire. The architecture's plan put port flops at the pins; the
-  placer drew these toward their logic, and no stage holds them, as one
-  holds the SRAM pin registers.
+  (at most 438 um) from their place at global routing in runs 017 and
+  019, and none in run 020 (worst 19.0 um).
+- The port registers fill the rows at the west end of the north edge,
+  where they stand within 100 um of both slots, so the revision leaves
+  its port buffers by their base slots, and each drives about 90 um more
+  wire to its new pin. Run 020's first attempt at the revision moved the
+  buffers to the new pins, and their nets did not route (4,305 violations
+  in the fourth iteration).
 - At scales well above 1 an arrival within about half a lag of a block
   boundary can be reported by two consecutive blocks
   (`doc/design_review.rst`, case A).
@@ -255,14 +311,10 @@ them:
   compared with the block only in sta, with the model in a wrapper;
   the arcs of the scan ports and rst_n are neither compared nor moved,
   and the models have not been used at a top level.
-- The unused second ports of the eight single-port macros have their clock
-  pins on the tree, each joined to a leaf up to 560 um away; tying them off
-  in the wrapper takes that wire off the tree, a change that follows
-  release 1.1. In runs 017 and 019 four of
-  them (clk1 of g_memory[0], [1], [2] and [7]) see 187 to 221 ps of slew
-  at tt_025C_1v80, over the 150 ps that register clock pins are held to;
-  the clocks group counts the 6,379 register clock pins and does not
-  judge these, and the ports behind them are never enabled.
+- The reason for tying the unused `clk1` high rests on the kit's SPICE
+  netlist of the macros (`control_logic_r`); the macros' Verilog models
+  and LVS with the macros as black boxes cannot show port 1's behaviour,
+  and no simulation of that netlist was run here.
 
 ## Layout of the repository
 
