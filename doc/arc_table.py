@@ -18,6 +18,8 @@ did not pass.
 import os
 import sys
 
+from rst_table import print_table
+
 CORNERS = ("ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95")
 SIDES = ("max", "min")
 
@@ -68,14 +70,7 @@ def main():
             optimism = [tables[(side, corner)][(port, arc)][2] for corner in CORNERS]
             body.append((side, port, arc, f"{model:.3f} ns", f"{block:.3f} ns",
                          *(ps(value) for value in optimism)))
-    widths = [max(len(row[i]) for row in [header] + body) for i in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    print(rule)
-    print("  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip())
-    print(rule)
-    for row in body:
-        print("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
-    print(rule)
+    print_table(list(header), body)
 
 
 if __name__ == "__main__":

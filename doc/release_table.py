@@ -26,6 +26,8 @@ import os
 import re
 import sys
 
+from rst_table import print_table
+
 CORNERS = (("slow", "ss_100C_1v60"), ("typical", "tt_025C_1v80"), ("fast", "ff_n40C_1v95"))
 
 
@@ -143,14 +145,7 @@ def main():
         f"({', '.join(f'{v} {k}' for k, v in sorted(run['touched'].items()) if k != 'flops')})"
         for run in runs]))
     rows.append(("revision: flops touched (bound 40)", *[str(run["touched"].get("flops", 0)) for run in runs]))
-    widths = [max(len(row[i]) for row in rows + [("Figure", *labels)]) for i in range(3)]
-    rule = "  ".join("=" * w for w in widths)
-    print(rule)
-    print("  ".join(h.ljust(w) for h, w in zip(("Figure", *labels), widths)).rstrip())
-    print(rule)
-    for row in rows:
-        print("  ".join(c.ljust(w) for c, w in zip(row, widths)).rstrip())
-    print(rule)
+    print_table(["Figure", *labels], [list(row) for row in rows])
 
 
 if __name__ == "__main__":
