@@ -13,7 +13,7 @@ failures=0
 # netlist and its chain file, the clock group a built tree and the views
 # group the base revision's views, and the eco group the revision's repaired
 # database, so CI, which stops at placement, leaves them to make signoff.
-groups=${*:-scan clock four_state antenna npc views eco}
+groups=${*:-scan clock four_state antenna npc sram views eco}
 wanted() {
   [[ " $groups " == *" $1 "* ]]
 }
@@ -133,6 +133,14 @@ fi
 if wanted npc; then
 expect_failure npc_and2_in_use 'UNTREATED' \
   env DONT_USE_CELLS="sky130_fd_sc_hd__lpflow_*" "$PYTHON_EXE" flow/scripts/npc_pairs.py
+fi
+
+# ---------------------------------------------------------------- SRAM port-1 tie-off
+# clk1 held low with the select flop powered up selected: wl_en follows cs
+# and holds a wordline on.
+if wanted sram; then
+expect_failure sram_port1_clock_low '^FAIL sram port1: wl_en above' \
+  env PORT1_CLK=0 PORT1_CS=1 scripts/sram_port1_sim.sh "$out/sram_port1_clock_low"
 fi
 
 # ---------------------------------------------------------------- hand-off views
