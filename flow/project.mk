@@ -8,7 +8,7 @@ CI_OUT         := build/ci
 UNIT_BENCHES   := tests/unit/fft/fft_unit.py tests/unit/magnitude/magnitude_unit.py \
                   tests/unit/resampler/run_resampler.py tests/unit/peak/run_peak.py
 
-.PHONY: test model-test case-check function early own-checks unit signoff unit-map npc-pairs
+.PHONY: test model-test case-check function early own-checks unit signoff unit-map npc-pairs sram-port1-sim
 
 # ---------------------------------------------------------------- CI test
 # Every step runs, and the last line counts the steps that passed and failed.
@@ -41,11 +41,16 @@ early: $(BUILD)/5_global_place.odb
 own-checks:
 	$(MAKE) --no-print-directory four-state-sim
 	$(MAKE) --no-print-directory npc-pairs
-	$(MAKE) --no-print-directory test-backend-checks CHECK_GROUPS="four_state antenna npc"
+	$(MAKE) --no-print-directory sram-port1-sim
+	$(MAKE) --no-print-directory test-backend-checks CHECK_GROUPS="four_state antenna npc sram"
 
 # Abutments that break npc.2, each to be held off by the flow's settings.
 npc-pairs:
 	$(PYTHON_EXE) $(SCRIPTS)/npc_pairs.py
+
+# Port 1's control logic of both SRAM netlists with clk1 and csb1 tied high.
+sram-port1-sim:
+	scripts/sram_port1_sim.sh $(BUILD)/sram_port1
 
 unit:
 	@for bench in $(UNIT_BENCHES); do \
@@ -79,8 +84,8 @@ signoff-eco: eco-view-files
 	-signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --record 2>&1 | tee $(BUILD)/logs/signoff_eco.log
 
 # Every check runs, and the last line counts those that passed and failed.
-SIGNOFF_CHECKS := views eco-views clock-report clock-report-eco scan-shift-sim four-state-sim test-backend-checks \
-                  final-floorplan eco-floorplan
+SIGNOFF_CHECKS := views eco-views clock-report clock-report-eco scan-shift-sim four-state-sim sram-port1-sim \
+                  test-backend-checks final-floorplan eco-floorplan
 
 signoff-checks:
 	@passed=0; failed=0; \
