@@ -311,10 +311,15 @@ them:
   compared with the block only in sta, with the model in a wrapper;
   the arcs of the scan ports and rst_n are neither compared nor moved,
   and the models have not been used at a top level.
-- The reason for tying the unused `clk1` high rests on the kit's SPICE
-  netlist of the macros (`control_logic_r`); the macros' Verilog models
-  and LVS with the macros as black boxes cannot show port 1's behaviour,
-  and no simulation of that netlist was run here.
+- The reason for tying the unused `clk1` high was simulated in ngspice
+  on port 1's control logic (`control_logic_r`) taken alone from the
+  kit's netlist of each macro (`make sram-port1-sim`). With `clk1` and
+  `csb1` high, `wl_en` and `s_en` stay below 1 uV for either power-up
+  state of the chip-select flop, and with `clk1` low and the flop
+  powered up selected both stand at 1.8 V. Only the typical corner at
+  1.8 V and 27 C was run, the power-up state is forced rather than grown
+  from a supply ramp, and the wordline drivers, the array and the rest
+  of the macro were not simulated.
 
 ## Layout of the repository
 
@@ -325,7 +330,7 @@ them:
 | `tests/` | generated bench cases (`cases/`, by `gen_cases.py`), unit benches (`unit/`), bad inputs of the project's own checks (`checks/`) |
 | `model/` | the bit-exact Python reference model and its tests |
 | `flow/` | constraints by mode, pin-order files, macro table, flow settings and one Tcl script per stage |
-| `scripts/` | the project's own checks: floorplan and scan targets, clock skew, scan shift and four-state simulations, hand-off views |
+| `scripts/` | the project's own checks: floorplan and scan targets, clock skew, scan shift and four-state simulations, SRAM port-1 simulation, hand-off views |
 | `signoff/` | sign-off configurations of both revisions, locked limits and open items (`pending`) |
 | `doc/` | specification, interface and register map, design review, verification, integration notes |
 | `runs/` | the run table, a record of each run that decided something, and the recorded sign-off figures (`signoff.csv`) |
@@ -334,9 +339,9 @@ them:
 
 The project needs the installed `signoff` command (version 1.6), which is
 its sign-off, together with Yosys with `read_slang`, OpenROAD, OpenSTA,
-Verilator 5, Icarus Verilog 13, KLayout with its Python module, Magic and
-Netgen, Python 3 with numpy and pytest, and the sky130A kit with
-`sky130_fd_sc_hd` and the `sky130_sram_macros` under `$PDK_ROOT`.
+Verilator 5, Icarus Verilog 13, ngspice 45, KLayout with its Python
+module, Magic and Netgen, Python 3 with numpy and pytest, and the sky130A
+kit with `sky130_fd_sc_hd` and the `sky130_sram_macros` under `$PDK_ROOT`.
 
 ## Commands
 
@@ -348,5 +353,6 @@ Netgen, Python 3 with numpy and pytest, and the sky130A kit with
 | `make eco-views` | the I/O revision on the base revision's final database, and its views, checked, with the list of cells that it touched |
 | `make signoff` | everything from a clean checkout: both revisions and their views, `signoff run` on each (with `--record`), then the project's own checks on both routed designs |
 | `make clock-report` | skew and insertion delay at the three corners, with the last sign-off run's extraction |
+| `make sram-port1-sim` | ngspice run of port 1's control logic from both SRAM netlists with `clk1` and `csb1` tied high, which must keep `wl_en` and `s_en` low (about 15 s) |
 | `make npc-pairs` | the cell abutments that break npc.2, each of which the settings must hold off |
 | `make groute picture unit-map` | congestion probe and pictures of the placed database |
