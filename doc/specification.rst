@@ -495,7 +495,11 @@ clocked by ``clk1`` holds. With ``clk1`` low and never clocked, ``wl_en``
 follows that flop's power-up state and can hold a port-1 wordline on.
 With ``clk1`` high, ``wl_en`` and the sense enable ``s_en`` stay low. The
 macros' Verilog models and LVS with the macros as black boxes cannot show
-this.
+this. A typical-corner ngspice run of ``control_logic_r`` from both
+netlists (``make sram-port1-sim``) keeps both enables below 1 uV with
+``clk1`` and ``csb1`` high for either power-up state of the flop, and
+puts ``wl_en`` at 1.8 V with ``clk1`` low and the flop powered up
+selected.
 
 
 7. Schedule and throughput
