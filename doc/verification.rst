@@ -247,3 +247,32 @@ route stage's gate-pin diodes were needed twice, at the same two gates,
 before the last antenna net routed clean. The floorplan check measured
 every port register within 97.1 um of its pins on the base's final
 database.
+
+The reason for the tie-off was simulated at transistor level by ``make
+sram-port1-sim``. For each macro the script reads the kit's SPICE netlist
+in place with the ``tt`` section of the combined sky130 model library and
+runs ``control_logic_r`` alone, its outputs unloaded, in ngspice for 50 ns
+at 1.8 V and 27 C with ``csb`` at vdd. Initial conditions on both latches
+of the chip-select flop set its power-up state. ``rbl_bl`` is held at 0 V,
+a discharged replica bitline, because that level puts the delay chain's
+input to ``s_en`` at its enabling side. The check passes only when
+``wl_en`` and ``s_en`` stay below 0.18 V (10% of vdd) in every case, and a
+missing or unparsed measurement fails it. Its bad input, group ``sram`` of
+the backend checks' tests, holds ``clk1`` low with the flop powered up
+selected (cs = 1), and it was rejected. The next table gives the maxima,
+which were the same for both macros.
+
+=====  ============  ==========  ==========  =========================
+clk    cs at start   wl_en max   s_en max    Outcome
+=====  ============  ==========  ==========  =========================
+1.8 V  0             0.17 uV     0.17 uV     pass
+1.8 V  1             0.17 uV     0.17 uV     pass
+0 V    0             0.17 uV     0.17 uV     not a check case
+0 V    1             1.800 V     1.800 V     fail, the bad input
+=====  ============  ==========  ==========  =========================
+
+The check took about 15 s of wall-clock time with the two macros on one
+core each, of which about 10 s per macro went to reading the models and
+the netlist before the analysis. Other corners, a supply ramp
+from 0 V, the wordline drivers and the array that ``wl_en`` and ``s_en``
+drive were not simulated.
