@@ -386,7 +386,9 @@ its findings.
      - bench, coverage, mutants and the rtl check after the tie-off, on
        the synthesized netlist (``doc/verification.rst``, section 4) and
        on the final database of run 020, whose tree holds twelve macro
-       clock pins and whose constrained and clocks groups pass
+       clock pins and whose constrained and clocks groups pass, and the
+       ngspice run of ``control_logic_r`` (``make sram-port1-sim``) and
+       its bad input with ``clk1`` low
    * - R21
      - A packet-out pin moves 86.5 um west in the late change, and the
        revision moves only buffers, so a register within 100 um of its
