@@ -385,7 +385,7 @@ its findings.
        specification, section on the memories).
      - bench, coverage, mutants and the rtl check after the tie-off, on
        the synthesized netlist (``doc/verification.rst``, section 4) and
-       on the final database of run 020, whose tree holds twelve macro
+       on the final database of run 021, whose tree holds twelve macro
        clock pins and whose constrained and clocks groups pass, and the
        ngspice run of ``control_logic_r`` (``make sram-port1-sim``) and
        its bad input with ``clk1`` low
@@ -399,5 +399,5 @@ its findings.
        there (``flow/scripts/ports.tcl``, ``global_place.tcl``).
      - the floorplan check's register-to-pin distance on the final
        database of each revision, which fails above 100 um and rejects
-       a register moved away (``tests/cases/check_floorplan``); run 020:
+       a register moved away (``tests/cases/check_floorplan``); run 021:
        at most 97.1 um in the base and 98.1 um in the revision

@@ -9,7 +9,7 @@ Kohat-ACQ integration notes
 Doppler scale of a preamble in a 200 kS/s sample stream. It holds ten
 OpenRAM SRAM macros and about 48,000 synthesized standard cells on a
 core of 2,672.60 by 1,729.92 um, placed 20 um inside the die, so the die
-is 2,713.08 by 1,773.44 um (runs 011 to 020). This is the outline on which the
+is 2,713.08 by 1,773.44 um (runs 011 to 021). This is the outline on which the
 block routes on met1 to met4; it is larger than the 45% utilization of the
 specification gives (section 8.5 of the Kohat-ACQ acquisition engine
 specification). The exact outline and pin positions are those of the LEF
@@ -23,14 +23,13 @@ current top-level floorplan. The revision for the late change moves the
 packet-out link to the west end of the north edge and meets the tighter
 port budgets of that floorplan. The top level uses the revision that
 matches its floorplan. Neither revision is signed off. The figures in
-these notes come from run 020, the run of release 1.2
-(``runs/020-release-run.rst``), unless a section names another run.
-In run 020 each revision passes every sign-off group but the die area.
+these notes come from run 021, the release run of release 1.2
+(``runs/021-release-run.rst``), unless a section names another run.
+In run 021 each revision passes every sign-off group but the die area.
 The revision moves only the packet-out pins. The port registers and their
 buffers keep their places, each buffer driving about 90 um more wire to
 its new pin, and every port register stands within 100 um of its pin in
-both revisions. The revision was made on run 020's base database after
-the run's first attempt, which also moved the buffers, failed to route.
+both revisions.
 
 
 2. Ports and edges
@@ -133,7 +132,7 @@ register and macro clock pin. The block gates the clocks of three of its
 units internally and has no generated clock and no clock output.
 
 The clock's insertion delay at the three sign-off corners is given in the
-next table, as the project's clock report measured it on run 020's final
+next table, as the project's clock report measured it on run 021's final
 base database with the sign-off command's extraction. Each sink's latency
 is taken midway between its early and late arrival, as the port budgets
 count it. The registers' figures are in the first five columns, and the
@@ -150,7 +149,7 @@ ff_n40C_1v95    1.340 ns    1.184 ns   1.492 ns   0.308 ns  1.375 ns
 ==============  ==========  =========  =========  ========  ===========
 
 The revision keeps the base's tree: no clock buffer or gate changes,
-and no register or port buffer moves. In run 020 the revision's clocks
+and no register or port buffer moves. In run 021 the revision's clocks
 group passes at the three corners, and its clock report gives the base's
 insertion within 4 ps. The revision's own clock report is
 ``reports/clock_eco.rpt`` of the run.
@@ -159,7 +158,7 @@ The top level balances its registers that talk to the block against the
 mean, from which the port budgets count. The max model carries the tree
 as ``max_clock_tree_path`` on ``clk``, the latest late arrival at a
 register clock pin with the derates, and the min model as
-``min_clock_tree_path``, the earliest early one (base revision, run 020:
+``min_clock_tree_path``, the earliest early one (base revision, run 021:
 max 4.088, 2.315 and 1.530 ns, min 2.927, 1.634 and 1.091 ns at
 ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95). Note that
 OpenSTA takes that tree out of the model's arcs when the top's clock is
@@ -218,7 +217,7 @@ is shorter than a run.
 =======
 
 Every flip-flop but the two of the reset synchronizer lies on one of eight
-scan chains, which run from ``scan_in[i]`` to ``scan_out[i]``. In run 020
+scan chains, which run from ``scan_in[i]`` to ``scan_out[i]``. In run 021
 the chains hold 6,377 flops, one of 798 and seven of 797. The order of
 the flops on each chain is written by scan stitching to
 ``scan_chains.txt`` in the build folder; the revision keeps the base's
@@ -263,14 +262,14 @@ met1 to met4.
 The specification limits the static IR drop to 3% per rail, and the
 top's drop up to the block's straps adds to the block's own drop. The 3%
 is shared as follows. The block takes 0.5% (9 mV at 1.8 V), measured from
-its met5 straps. In run 020 it dropped 0.92 mV (0.05%) with the straps
+its met5 straps. In run 021 it dropped 0.92 mV (0.05%) with the straps
 held at the supply along their whole length, each SRAM at 8 mW and the
 standard cells at the workload's activity. The top takes the other 2.5%
 (45 mV) to every point of the block's straps. A strap fed only at its two
 ends drops about 8 mV (0.46%) at its middle on its own, which then
 counts to the top's share. That figure is an estimate for 1,670 squares
 of met5 at 0.0285 ohm carrying an even share of the workload's 157.5 mW
-on 63 straps (release 1.1's power; run 020's 140.5 mW gives about 7 mV).
+on 63 straps (release 1.1's power; run 021's 140.5 mW gives about 7 mV).
 
 
 9. Keep-outs and halos
@@ -317,7 +316,7 @@ kohat_acq_CORNER_min.lib            timing model for hold at the same corners, w
 kohat_acq_CORNER.spef               parasitics at the same corners (max, nominal, min rules)
 base.pins, eco.pins                 the revision's pin order
 kohat_acq.touched                   revision only: the cells that the late change added,
-                                    resized or moved (run 020: 16 cells; 10 added, 6
+                                    resized or moved (run 021: 16 cells; 10 added, 6
                                     resized), a line each with the name, the
                                     revision's master and the change, the master and place
                                     in the base and the place in the revision, in um
@@ -340,7 +339,7 @@ derate names that library.
 ``make views`` and ``make eco-views`` check each folder with
 ``scripts/check_views.sh`` and keep ``checks/report.txt`` only when every
 check passes. Every check rejected a bad input (``tests/checks/run.sh``,
-group ``views``). The next table gives what was checked on run 020's
+group ``views``). The next table gives what was checked on run 021's
 databases and what was not.
 
 ==========  ===============================================  ===============================================
@@ -363,7 +362,7 @@ Liberty     every arc of the sample and packet ports (data,  arcs of the scan po
             (section 10.2)
 SPEF        read by the arc comparison with every driven     compared with the sign-off command's extraction
             net annotated
-GDS         the copy of the database's GDS that run 020's    nothing further in make views
+GDS         the copy of the database's GDS that run 021's    nothing further in make views
             sign-off command checked (DRC, LVS)
 Pin orders  the floorplan check finds each final database's  nothing further
             pins in its file's order, and the LEF matches
@@ -409,15 +408,15 @@ and early arrivals, each bit and edge of every sample and packet port
 (``scripts/compare_arcs.py``), and the check fails when any arc is
 optimistic by more than 5 ps. It rejected a pair made without the
 derates (the plain model as both models: 412.2 ps optimistic at
-ss_100C_1v60, run 020) and a max model with one setup constraint lowered
-by 0.1 ns (100.0 ps, run 020; ``tests/checks/run.sh``, group
+ss_100C_1v60, run 021) and a max model with one setup constraint lowered
+by 0.1 ns (100.0 ps, run 021; ``tests/checks/run.sh``, group
 ``views``). In run 019 the first of those tests could not run, because
 make had removed the plain models.
 
 The next tables give each bus's binding bit and the clock tree, the
 model's and the block's figure at ss_100C_1v60, and the model's optimism
 at the three corners (negative: the model is the more pessimistic), for
-run 020. They are printed by ``doc/arc_table.py`` from the views
+run 021. They are printed by ``doc/arc_table.py`` from the views
 folders' ``checks``. After padding, no arc of either revision is more
 than 0.5 ps from the block on its own side. The pads that the plain
 model needed were up to 412 ps (max model) and 300 ps (min model) at

@@ -17,9 +17,10 @@ the project's clock reports (``flow/reports/clock.rpt`` and
 (``flow/eco/kohat_acq.touched``) and two probe outputs per revision, kept
 in ``flow/reports/``: ``probe_clock_tree_{base,eco}.txt`` from
 ``scripts/clock_tree_stats.py`` and ``probe_floorplan_{base,eco}.txt``
-from ``scripts/check_floorplan.tcl`` on the final databases. The table of
-release 1.2 in ``runs/020-release-run.rst`` and the README is made by this
-script. It stops on a missing file or a line that it cannot parse.
+from ``scripts/check_floorplan.tcl`` on the final databases. The tables of
+release 1.2 in ``runs/020-release-run.rst``, ``runs/021-release-run.rst``
+and the README are made by this script. It stops on a missing file or a
+line that it cannot parse.
 """
 import json
 import os

@@ -246,7 +246,10 @@ coverage, mutants, gatesim and rtl passed on the final database. The
 route stage's gate-pin diodes were needed twice, at the same two gates,
 before the last antenna net routed clean. The floorplan check measured
 every port register within 97.1 um of its pins on the base's final
-database.
+database. Run 021, the whole ``make signoff`` of commit db92ca8
+(``runs/021-release-run.rst``), made both revisions' final databases
+again byte for byte, the revision in the same run with its final script,
+and passed the same checks.
 
 The reason for the tie-off was simulated at transistor level by ``make
 sram-port1-sim``. For each macro the script reads the kit's SPICE netlist

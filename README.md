@@ -12,40 +12,43 @@ valid/ready links.
 
 ![layout](runs/layout.png)
 
-The picture shows the routed base revision of run 020, the release run of
+The picture shows the routed base revision of run 021, the release run of
 release 1.2 (metals met1 to met5): three tiers of SRAM macros, the logic
 in the two bands between them, and the met4 and met5 supply straps.
 
 ## Release 1.2
 
-Release 1.2 is tag `v1.2`. Its figures come from run 020
-(`runs/020-release-run.rst`): one `make signoff` in a clean clone of
-commit 319b10e with an empty build folder and eight threads, left alone
-through the base's sign-off, and the revision made again in that checkout
-at commit ab771d8, whose only flow change is the revision's script. The
-release commit differs from ab771d8 only in docs (the README, the
-integration notes, the specification's sections on the tiers and the late
-change, the verification notes, the review table), `runs/` and
-`signoff/pending`.
+Release 1.2 is tag `v1.2`. Its figures come from run 021
+(`runs/021-release-run.rst`): one uninterrupted `make signoff` in a clean
+clone of commit db92ca8 with an empty build folder and eight threads,
+which built both revisions, ran the sign-off command on each and then the
+project's own checks. The release commit differs from db92ca8 in docs,
+`runs/`, the runs named in the reasons of `signoff/pending`, and one
+check that no flow stage reads, the ngspice run of the SRAMs' port-1
+control logic (`make sram-port1-sim`).
 
 **The design is not signed off.** The base reads SIGNOFF OPEN: every
 group that measures it passes, and its one open item is the die-area goal
 (4,811,480 um2 against at most 3,700,000 um2), with the 45% utilization
-target beside it; both stand in `signoff/pending` with their cause, the
-width bound (see Status). The revision reads SIGNOFF OPEN on the same goal alone, frozen and clocks among its 29 passing groups. `signoff run --release`, whose
-bars count a pending row as a failure, says SIGNOFF FAIL for the base (29
-groups pass; goals fail on the die area) and SIGNOFF FAIL for the revision (30 groups pass; goals fail on the die area). Of the project's
-own checks all nine passed, run target by target in the run's checkout,
-since `make signoff` had stopped after the revision's first attempt.
+target beside it. Both stand in `signoff/pending` with their cause, the
+width bound (see Status). The revision reads SIGNOFF OPEN on the same
+goal alone, with frozen and clocks among its 29 passing groups.
+`signoff run --release`, whose bars count a pending row as a failure,
+says SIGNOFF FAIL for the base (29 groups pass, goals fail on the die
+area) and SIGNOFF FAIL for the revision (30 groups pass, goals fail on
+the die area). All nine of the project's own checks passed in the run's
+`make signoff-checks`.
 
 The revision differs from release 1.1's in how it was made, not in its
-pins or budgets. Run 020's first attempt moved the port buffers to the
-new pins as release 1.1 did, and its detailed route did not converge,
-because the rows by the new slots are now taken by the port registers;
-the revision now moves only the pins (commit ab771d8) and was made again
-in the same checkout. So the revision's figures come from run 020's
-checkout at ab771d8 and its base database, not from one uninterrupted
-`make signoff` (`runs/020-release-run.rst`).
+pins or budgets. It moves only the pins, and each port buffer stays by
+its base slot and drives about 90 um more wire to its new pin, because
+the rows by the new slots are now taken by the port registers. Run 020,
+the first release run of this release, moved the buffers as release 1.1
+did, and their nets did not route (`runs/020-release-run.rst`). Its
+revision was then made again at commit ab771d8 in the same checkout, and
+its documents stand at tag `v1.2-run020` (commit 242cfe9). Each final
+database of run 021 is the same byte for byte as run 020's, the
+revision's as that of its second attempt, and so are their figures.
 
 Release 1.2 changes two things against release 1.1 (tag `v1.1`, run 019),
 and both change the base's layout:
@@ -68,7 +71,7 @@ clock tree's sinks, buffers and wire from `scripts/clock_tree_stats.py`,
 the register-to-pin distances from the floorplan check, run for run 019
 with this release's scripts).
 
-| Figure | Run 019 (release 1.1) | Run 020 (release 1.2) |
+| Figure | Run 019 (release 1.1) | Run 021 (release 1.2) |
 |---|---|---|
 | base: power on the workload | 157.67 mW | 140.53 mW |
 | base: clock power | 18.04 mW | 17.32 mW |
@@ -110,37 +113,37 @@ with this release's scripts).
 ## Targets and results
 
 The table gives each target of the specification against the figure
-measured on the routed design of run 020, commit 319b10e. The sign-off
+measured on the routed design of run 021, commit db92ca8. The sign-off
 command's figures are in `runs/signoff.csv`; "own checks" are the
 project's scripts, which `make signoff` runs after both sign-off runs.
 
 | Target | Specification | Measured, base revision | Source |
 |---|---|---|---|
-| Core clock | 80 MHz at ss_100C_1v60 with 5% OCV, hold also at ff_n40C_1v95 | setup +0.638 ns, hold +0.102 ns, in both modes at all three corners | run 020, slack |
-| All sign-off checks | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 28 groups pass; goals open on the die area (pending) | run 020 |
-| Throughput | a block within 102,400 cycles | 91,071 cycles (FIGURE block_cycles), also on the final netlist | run 020, bench, gatesim |
-| Cells | about 37,000 (bar 74,000) | 47,899 synthesized; 498,297 um2 of cells at the end | run 020, size |
-| Scan | eight chains, 20 MHz shift | eight chains, one of 798 and seven of 797 flops, stitched by placement; the shift simulation of the final netlist passes, and the four-state simulation has the control outputs known from cycle 3 | run 020, own checks |
+| Core clock | 80 MHz at ss_100C_1v60 with 5% OCV, hold also at ff_n40C_1v95 | setup +0.638 ns, hold +0.102 ns, in both modes at all three corners | run 021, slack |
+| All sign-off checks | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 28 groups pass; goals open on the die area (pending) | run 021 |
+| Throughput | a block within 102,400 cycles | 91,071 cycles (FIGURE block_cycles), also on the final netlist | run 021, bench, gatesim |
+| Cells | about 37,000 (bar 74,000) | 47,899 synthesized; 498,297 um2 of cells at the end | run 021, size |
+| Scan | eight chains, 20 MHz shift | eight chains, one of 798 and seven of 797 flops, stitched by placement; the shift simulation of the final netlist passes, and the four-state simulation has the control outputs known from cycle 3 | run 021, own checks |
 | Clock gating | resampler, FFT and peak engine | three sdlclkp gates, SCE on scan_en | RTL |
-| Clock tree | one tree, root near the die centre | insertion 3.586 ns mean for the registers at ss_100C_1v60 (2.022 at tt, 1.340 at ff), register skew 0.812 ns at ss; twelve macro clock pins on the tree, the eight unused ones tied high; every clock pin within the slew limits at the three corners (the clocks group passes) | run 020, clocks, own checks |
-| Uncertainty | setup 375 ps, hold 50 ps | in both modes' SDC; the sdc check passes | run 020, sdc |
-| Port budgets | 4.4 ns sample, 5.0 ns packet links | in the SDC through at_mean_arrival; met | run 020, sdc, slack |
-| Port registers | at their pins (specification, section 8.2: within 100 um) | 153 registers, worst 97.1 um (packet in 93.1, packet out 97.1, sample 87.8) on the final database | run 020, floorplan check |
-| SRAM pin registers | within 100 um of their pins | 828 pins, mean 20 um, worst 41 um, on the final database | run 020, floorplan check |
-| Rectangle | about 1.6:1 | die 2,713.08 x 1,773.44 um, core 2,672.60 x 1,729.92 um, 1.545:1 | run 020 |
-| Utilization | 45% of the area macros and halos leave | 19.1% at the floorplan: open | runs 002, 004 to 020 |
-| Signal layers | met1 to met4, met5 for the grid | met1 to met4, 3.20 m of wire, no router violation, no antenna violation | run 020, routing, antenna |
-| Electrical | the SDC's 1 ns slew and Liberty's limits | no pin over its limit at the three corners | run 020, electrical |
-| Static IR drop | within 3% per rail, SRAMs at 8 mW | 0.92 mV on VPWR and 0.91 mV on VGND, 0.05%, with the grid fed over all its top straps | run 020, ir |
-| Power | reported | 140.5 mW on the workload (157.7 mW in release 1.1; an estimate, since the SRAMs' power rests on their typical view) | run 020, power |
-| DRC and LVS | clean | clean (SRAMs as black boxes; density not checked) | run 020, drc, lvs |
-| Coverage | 90% of lines and branches | lines 98.78%, branches 97.97%; the coverage group passes | run 020, coverage |
-| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30 caught (2 more equivalent), 18 of 20 in control logic | run 020, mutants |
+| Clock tree | one tree, root near the die centre | insertion 3.586 ns mean for the registers at ss_100C_1v60 (2.022 at tt, 1.340 at ff), register skew 0.812 ns at ss; twelve macro clock pins on the tree, the eight unused ones tied high; every clock pin within the slew limits at the three corners (the clocks group passes) | run 021, clocks, own checks |
+| Uncertainty | setup 375 ps, hold 50 ps | in both modes' SDC; the sdc check passes | run 021, sdc |
+| Port budgets | 4.4 ns sample, 5.0 ns packet links | in the SDC through at_mean_arrival; met | run 021, sdc, slack |
+| Port registers | at their pins (specification, section 8.2: within 100 um) | 153 registers, worst 97.1 um (packet in 93.1, packet out 97.1, sample 87.8) on the final database | run 021, floorplan check |
+| SRAM pin registers | within 100 um of their pins | 828 pins, mean 20 um, worst 41 um, on the final database | run 021, floorplan check |
+| Rectangle | about 1.6:1 | die 2,713.08 x 1,773.44 um, core 2,672.60 x 1,729.92 um, 1.545:1 | run 021 |
+| Utilization | 45% of the area macros and halos leave | 19.1% at the floorplan: open | runs 002, 004 to 021 |
+| Signal layers | met1 to met4, met5 for the grid | met1 to met4, 3.20 m of wire, no router violation, no antenna violation | run 021, routing, antenna |
+| Electrical | the SDC's 1 ns slew and Liberty's limits | no pin over its limit at the three corners | run 021, electrical |
+| Static IR drop | within 3% per rail, SRAMs at 8 mW | 0.92 mV on VPWR and 0.91 mV on VGND, 0.05%, with the grid fed over all its top straps | run 021, ir |
+| Power | reported | 140.5 mW on the workload (157.7 mW in release 1.1; an estimate, since the SRAMs' power rests on their typical view) | run 021, power |
+| DRC and LVS | clean | clean (SRAMs as black boxes; density not checked) | run 021, drc, lvs |
+| Coverage | 90% of lines and branches | lines 98.78%, branches 97.97%; the coverage group passes | run 021, coverage |
+| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30 caught (2 more equivalent), 18 of 20 in control logic | run 021, mutants |
 
 The I/O revision moves the 34 packet-out pins into the reserved slots at
 the west end of the north edge, with the revision's budgets (5.6 ns
 sample, 6.25 ns packet in, 6.8 ns packet out), on the frozen base of the
-same run (`flow/scripts/eco.tcl`, made at commit ab771d8). A pin move needs no RTL or test
+same run (`flow/scripts/eco.tcl`). A pin move needs no RTL or test
 change, so the repository has no `eco/` patch, and the flow has no step
 that applies one: a patch would be applied with `git apply` to a copy of
 the checkout, and `make eco-views` run in that copy; that step is not
@@ -148,16 +151,16 @@ written.
 
 | Target | Revision's bar | Measured, I/O revision | Source |
 |---|---|---|---|
-| Pin order | packet out in the 34 reserved slots (`flow/pins/eco.pins`) | 34 pins moved; no register or port buffer moved (bound 40 port flops); the floorplan check passes the order | run 020, own checks |
-| Port registers | within 100 um of their pins | 153 registers, worst 98.1 um on the final database | run 020, floorplan check |
-| Frozen base | ports, clock tree, logic and outline kept | the frozen check passes; 16 cells touched (10 added, 6 resized), bound 800; listed in `kohat_acq.touched` | run 020, frozen |
-| Port budgets | 5.6 ns sample, 6.25 ns packet in, 6.8 ns packet out | met: setup +0.193 ns, hold +0.103 ns | run 020, slack, sdc |
-| Clock tree | the base's tree, frozen | the base's tree, register skew 0.807 ns at ss; every clock pin within the slew limits at the three corners (the clocks group passes) | run 020, clocks |
-| All sign-off checks | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 29 groups pass, frozen among them; goals open on the die area (pending) | run 020 |
+| Pin order | packet out in the 34 reserved slots (`flow/pins/eco.pins`) | 34 pins moved; no register or port buffer moved (bound 40 port flops); the floorplan check passes the order | run 021, own checks |
+| Port registers | within 100 um of their pins | 153 registers, worst 98.1 um on the final database | run 021, floorplan check |
+| Frozen base | ports, clock tree, logic and outline kept | the frozen check passes; 16 cells touched (10 added, 6 resized), bound 800; listed in `kohat_acq.touched` | run 021, frozen |
+| Port budgets | 5.6 ns sample, 6.25 ns packet in, 6.8 ns packet out | met: setup +0.193 ns, hold +0.103 ns | run 021, slack, sdc |
+| Clock tree | the base's tree, frozen | the base's tree, register skew 0.807 ns at ss; every clock pin within the slew limits at the three corners (the clocks group passes) | run 021, clocks |
+| All sign-off checks | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 29 groups pass, frozen among them; goals open on the die area (pending) | run 021 |
 
 ## Status
 
-The design is not signed off. In run 020 the base revision passes every
+The design is not signed off. In run 021 the base revision passes every
 group that measures it: setup +0.638 ns and hold +0.102 ns in both modes
 at the three corners, no pin over its slew or capacitance limit, the
 clock tree within its slew and skew bars, clean DRC, LVS, antenna and
@@ -177,7 +180,7 @@ The project's own checks passed on both revisions: the clock reports, the
 scan shift and four-state simulations, the views with their timing
 models, the floorplan checks and the backend checks' own tests, whose
 bad inputs were all rejected, `views_no_derates` among them, the test
-that could not run in release 1.1 (`runs/020-release-run.rst`).
+that could not run in release 1.1 (`runs/021-release-run.rst`).
 
 The flow runs: synthesis, scan insertion, floorplan (three tiers of SRAMs
 with 240 um logic bands), power grid, placement with the SRAM pin
@@ -192,7 +195,7 @@ route with its antenna rounds, and one post-route repair stage
 timed on a fresh extraction of the routed database in sessions of its
 own (`extract.tcl`, whose SPEF of run 011's final database was byte for
 byte the command's own), and routes the changed nets again after each
-round; in run 020 it ended after three rounds with no miss. Fill, GDS and
+round; in run 021 it ended after three rounds with no miss. Fill, GDS and
 the hand-off views follow. The I/O revision is made by script on the
 final base database (`flow/scripts/eco.tcl`): the pins move, and
 their nets are routed again by the same procedure (`route_eco.tcl`), and
@@ -214,7 +217,7 @@ of the tiers, at 43.4%, and its global route overflowed by 46,191; run
 put the 1 kB banks at the middle tier's ends on a 3.64 mm2 die, and its
 global placement diverged at densities 0.60 to 0.70, so it was never
 placed. The best outline that routes is 4,811,480 um2 (2,713.08 x
-1,773.44 um, 240 um bands; runs 010, 011, 014, 017, 019 and 020), at 19.1% of
+1,773.44 um, 240 um bands; runs 010, 011, 014, 017, 019, 020 and 021), at 19.1% of
 the area that macros and halos leave. At about 1.6:1 the tiers could
 reach a die about 1,705 to 1,725 um tall, 4.63 to 4.68 mm2 at the routed
 width, only with bands of about 206 to 216 um, close to the 200 um bands
@@ -241,7 +244,7 @@ eight single-port macros high in the SRAM wrapper. Its reason, in its
 commit message, is run 017's clock report, where four of those clock pins
 saw 187 to 221 ps of slew on wire up to 560 um long. Bench, coverage,
 mutants and the rtl check passed on it without a layout
-(`doc/verification.rst`, section 4), and again in run 020 on the final
+(`doc/verification.rst`, section 4), and again in run 021 on the final
 database.
 
 ## Levels
@@ -261,11 +264,11 @@ them:
   before the next one mends it (run 015: +0.424 ns at the first round's
   start, -0.156 ns at the second's, +0.420 ns at the end; on run 011's
   database a first-round split took setup from -0.96 to -5.43 ns). In
-  runs 017, 019 and 020 it needed three rounds on the base, and in run
-  019 two on the revision (run 020: two).
+  runs 017, 019, 020 and 021 it needed three rounds on the base, and in
+  runs 019 and 021 two on the revision.
 - The clock tree builder bounds a leaf's load but not its span; the tree
   step parts every leaf wider than 200 um (`LEAF_SPAN`) with a copy of its
-  buffer on the same parent net. In run 020 it parted 11 leaves and left
+  buffer on the same parent net. In run 021 it parted 11 leaves and left
   one, the clock pin's own branch (in runs 017 and 019, 16 and 8, whose
   far parts lay on the unused ports' clock pins); the clocks group passes
   on the base. Register skew is 0.812 ns and mean insertion 3.586 ns at
@@ -280,12 +283,12 @@ them:
   (the stage stops on any antenna net).
 - The command's rtl check passes, but says that 185 of its 19,745 compare
   points (u_fft_engine.full_ii[6], full_ii[7] and others) rest on 20,000
-  random cycles rather than a proof (run 020; 186 in runs 017 and 019).
+  random cycles rather than a proof (run 021; 186 in runs 017 and 019).
 - Global routing keeps a lane of 6.9 um open along each macro that faces
   the die edge, for the unused ports' pins there; a long net can still
   take that lane, and legalization moved 21 cells more than 50 um
   (at most 438 um) from their place at global routing in runs 017 and
-  019, and none in run 020 (worst 19.0 um).
+  019, and none in run 021 (worst 19.0 um).
 - The port registers fill the rows at the west end of the north edge,
   where they stand within 100 um of both slots, so the revision leaves
   its port buffers by their base slots, and each drives about 90 um more
