@@ -148,3 +148,4 @@ include flow/fix.mk
 include flow/eco.mk
 include flow/views.mk
 include flow/project.mk
+include flow/span_fix.mk

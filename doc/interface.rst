@@ -173,7 +173,7 @@ Opcode  Name          Words after the header                         Length
 0x9     REG_DATA      register value                                 2
 0xA     MEM_DATA      argument (as requested), then count+1 words    3 to 514
 0xB     ERROR         detail word                                    2
-0xC     RESET_NOTICE  identification word ``0x4B410100``             2
+0xC     RESET_NOTICE  identification word (section 5.2)              2
 ======  ============  =============================================  =========
 
 REG_DATA carries the register's index in its header's index field, and
@@ -267,13 +267,17 @@ Word   Content
 =====  =============================================================
 
 The arrival words are described in the next table. Arrival slots beyond
-the arrival count hold 0.
+the arrival count hold 0. The repeat flags are set by the refined span
+rule only, as defined in the specification, section 3.9.2, and are 0
+under the grid rule (section 5.2).
 
 =====  ======  ==============================================================
 Word   Bits    Content
 =====  ======  ==============================================================
 A      31:28   hypothesis h (0 to 11)
 A      27:20   lag k (1 to 254)
+A      18      upper repeat flag: the next block may report the arrival
+A      17      lower repeat flag: the previous block may have reported it
 A      16      saturated: the cell's power is 65,535, and both offsets are 0
 A      15:0    power of the cell
 B      31:16   scale offset, signed, in 1/256 of a hypothesis step
@@ -316,19 +320,17 @@ Index  Name           Kind  Reset        Content
 0x03   OVERRUNS       R     0x00000000   skipped blocks since reset
 0x04   THRESHOLD      C     0x00000400   [15:0] multiple of the mean, 8.8
 0x05   PLANE_SHIFT    C     0x00000024   [5:0] plane scale shift
-0x06   ID             R     0x4B410100   identification
-0x10   SCALE0         C     0x00008101   [15:0] scale of hypothesis 0, 1.15
-...    ...            C     0x00008101   ...
-0x1B   SCALE11        C     0x00008101   [15:0] scale of hypothesis 11, 1.15
+0x06   ID             R     section 5.2  identification word
+0x10   SCALE0         C     section 5.2  [15:0] scale of hypothesis 0, 1.15
+...    ...            C     section 5.2  ...
+0x1B   SCALE11        C     section 5.2  [15:0] scale of hypothesis 11, 1.15
 =====  =============  ====  ===========  =======================================
 
 Register bits that the table does not name read as 0. A scale must lie
-between 0x8101 and 0xBE60 inclusive (1.00784 to 1.48730). A write outside
-that range is refused with BAD_VALUE. The lower bound is 257/255 rounded
-to 15 fraction bits, so that lag 255 lies at least 257 input samples after
-lag 0 (to within one least significant bit of the scale). The upper bound
-keeps the resampler's window, ``floor(511 s) + 8`` samples, within three
-blocks (section 4.6 and the specification, section 3).
+between the lower bound of section 5.2 and 0xBE60 (1.48730) inclusive. A
+write outside that range is refused with BAD_VALUE. The upper bound keeps
+the resampler's window, ``floor(511 s) + 8`` samples, within three blocks
+(section 4.6 and the specification, section 3).
 
 5.1 Run and halt
 ----------------
@@ -345,6 +347,43 @@ waits for its first three blocks are not overruns. When the run bit
 is 0 at the end of a block, the engine halts instead of starting another.
 When the run bit is cleared while the engine waits for a block, it halts
 at once.
+
+5.2 Identification and span rule
+--------------------------------
+
+The block is delivered at four sign-off levels. ``kohat_acq`` and its I/O
+revision ``kohat_acq_eco`` apply the grid span rule, and the fixed levels
+``kohat_acq_fix`` and ``kohat_acq_fix_eco`` apply the refined span rule
+(specification, section 3.9.1). Host software tells them apart by the
+identification word, which register ID holds and the reset notice
+carries. Its fields are given in the next table.
+
+=====  ======================================================================
+Bits   Content
+=====  ======================================================================
+31:16  ``0x4B41``
+15:8   interface version, ``0x01``
+7:0    span-rule revision, ``0x00`` for the grid rule, ``0x01`` for the refined
+       rule
+=====  ======================================================================
+
+The values that differ between the levels are listed in the next table.
+
+============================  =========================  =================================
+Item                          kohat_acq, kohat_acq_eco   kohat_acq_fix, kohat_acq_fix_eco
+============================  =========================  =================================
+Span rule                     grid                       refined
+Identification word (ID)      ``0x4B410100``             ``0x4B410101``
+Lower scale bound             0x8101 (1.00784)           0x8123 (1.00888)
+SCALE0 to SCALE11 reset       0x00008101                 0x00008123
+============================  =========================  =================================
+
+The grid rule's bound is 257/255 rounded to 15 fraction bits, so that lag
+255 lies at least 257 input samples after lag 0 (to within one least
+significant bit of the scale). The refined rule's bound is the lowest
+scale at which that rule rejects lag 255 even for a saturated cell,
+``(256 * 255 - 320) * 0x8123 >= 2^31``, so every lag that it can accept
+is scanned.
 
 6. Requests that can meet
 =========================

@@ -190,18 +190,84 @@ an arrival candidate when all of the following hold:
   (h + 1, k - 1), (h + 1, k) and (h + 1, k + 1)
 - ``v * 786432 > THRESHOLD * S`` (power above THRESHOLD / 256 times the
   mean S / 3,072)
-- ``k * s(h) < 257 * 32768`` (the cell lies before the next block's first
-  accepted lag)
+- it lies within the block's accepted span (section 3.9.1)
 
 Candidates enter a list of four, kept in descending order of power. A
 candidate is inserted ahead of the first entry whose power is strictly
 lower, so that of equal powers the earlier cell in scan order ranks
 first. A candidate that finds no lower entry in a full list is dropped.
+The span test is made before a candidate enters the list, so a candidate
+outside the span never displaces another.
+
+3.9.1 Span rules
+~~~~~~~~~~~~~~~~
+
+Lag k of block N lies at the same input delay as lag k - 256/s of block
+N + 1, and lag 0 is never scanned. Block N + 1 therefore finds an arrival
+at its lag 1 once the arrival lies about half a lag past its lag 0, and
+the span rule gives each block the arrivals that the next one would miss.
+Two rules are defined. The grid rule applies in ``kohat_acq`` and
+``kohat_acq_eco``, and the refined rule in the fixed levels
+``kohat_acq_fix`` and ``kohat_acq_fix_eco``. Their tests are given in the
+next table. s(h) is the 16-bit scale word, and the products are exact.
+
+=======  ========================================  ================================
+Rule     Candidate accepted when                   Levels
+=======  ========================================  ================================
+grid     ``k * s(h) < 257 * 32768``                kohat_acq, kohat_acq_eco
+refined  ``(256 k + D* - 192) * s(h) < 2^31``      kohat_acq_fix, kohat_acq_fix_eco
+=======  ========================================  ================================
+
+D* is the delay offset of section 3.10, or -128 when the cell is
+saturated.
+
+The grid rule judges the cell alone. An arrival whose peak cell lies at
+257/s or beyond in block N and at lag 0 in block N + 1 is reported by
+neither, in a band of up to (s - 1)/s lag that depends on the scale, and
+an arrival near the boundary can also be reported by both blocks.
+
+The refined rule judges the refined lag ``k + D*/256`` and accepts it
+below ``256/s + 1/2 + m``, with the margin m = 1/4 lag (192 is 128 + 64
+in 1/256 of a lag). The interpolation pulls its estimate toward the cell
+centre, by at most 0.213 lag on the testbench preamble (boundary sweep of
+the model, ``model/span_sweep.py``), and the margin must cover that
+error. A saturated cell has no offset and is judged at -128, the most
+favourable value. The rule therefore errs toward reporting an arrival in
+both blocks, and a lost arrival becomes a repeated one. For every legal
+scale a cell with ``k * s(h) < 2^23`` is always accepted and a cell with
+``k * s(h) >= 258 * 32768`` never is, so only the last one or two cells
+of a row need D*.
+
+3.9.2 Repeat flags
+~~~~~~~~~~~~~~~~~~
+
+Under the refined rule an arrival near the end of block N's span can be
+reported by blocks N and N + 1 on one hypothesis. Word A of each arrival
+carries two repeat flags, set as listed in the next table. Under the grid
+rule both flags are 0.
+
+====  =====  ====================================  ==================================
+Bit   Flag   Set when                              Meaning
+====  =====  ====================================  ==================================
+18    upper  ``k * s(h) >= 2^23``                  the next block may report the
+                                                   arrival again
+17    lower  k = 1, or k = 2 for a saturated cell  the previous block may have
+                                                   reported the arrival
+====  =====  ====================================  ==================================
+
+An arrival reported by two consecutive blocks carries the upper flag in
+the first report and the lower flag in the second, so the host merges a
+flagged pair on one hypothesis. A flag on an arrival that only one block
+reports is harmless. The flags do not depend on the delay offset, so an
+error of the interpolation cannot clear them. A saturated cell is accepted
+up to 1.25 lags past 256/s, where block N + 1 can find the same plateau
+first at its lag 2, and the lower flag therefore includes that case. The
+model's boundary sweep finds every double report flagged in both blocks.
 
 3.10 Interpolation
 ------------------
 
-For each arrival with power C, left and right neighbors L = v(h, k - 1)
+For each candidate with power C, left and right neighbors L = v(h, k - 1)
 and R = v(h, k + 1), and upper and lower neighbors U = v(h - 1, k) and
 D = v(h + 1, k) (0 outside the plane):
 
@@ -210,7 +276,10 @@ D = v(h + 1, k) (0 outside the plane):
 
 Both offsets lie in -128 to 128. The candidate rule makes both
 denominators negative. A cell whose power is 65,535 is flagged as
-saturated, and both of its offsets are 0.
+saturated, and both of its offsets are 0. The refined span rule uses the
+delay offset of a candidate before the candidate enters the list, as D*,
+with -128 in place of 0 for a saturated cell. An arrival reports its
+offsets, not D*.
 
 
 4. Units and pipeline

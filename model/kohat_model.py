@@ -10,6 +10,8 @@ and the word layouts of doc/interface.rst.
 
 import math
 
+RULE = "grid"
+
 POINTS = 512
 LAGS = 256
 HYPOTHESES = 12
@@ -40,8 +42,39 @@ MEM_WORK1 = 5
 MEM_REPLICA = 6
 MEM_PLANE0 = 7
 
-SCALE_MIN = 0x8101
-SCALE_MAX = 0xBE60
+# scale bounds of the two span rules
+SCALE_MIN_GRID    = 0x8101
+SCALE_MIN_REFINED = 0x8123
+SCALE_MAX         = 0xBE60
+SCALE_MIN         = SCALE_MIN_REFINED if RULE == "refined" else SCALE_MIN_GRID
+
+# identification word: 0x4B41, interface version, span-rule revision
+ID_GRID    = 0x4B410100
+ID_REFINED = 0x4B410101
+
+# Refined span rule, (256 k + D* - 192) S < 2^31. The 192 is half a lag
+# plus the margin m = 1/4 lag, in 1/256 of a lag.
+SPAN_LIMIT      = 1 << 31
+SPAN_OFFSET     = 192
+SATURATED_DELAY = -128
+
+# Repeat flags of word A, bit 18 upper and bit 17 lower, by variant. U0 and
+# L1S are the narrowest that flag every double of the boundary sweep, also
+# with the offset off by m. A saturated cell can repeat at lag 2, which the
+# lag-1 forms miss.
+UPPER_FLAGS = {
+    "U64": lambda k, delay, scale: (256 * k + delay - 64) * scale >= SPAN_LIMIT,
+    "U0": lambda k, delay, scale: k * scale >= 1 << 23,
+}
+LOWER_FLAGS = {
+    "L64": lambda k, delay, scale: k == 1 and delay < -64,
+    "L0": lambda k, delay, scale: k == 1 and delay <= 0,
+    "L1": lambda k, delay, scale: k == 1,
+    "L0S": lambda k, delay, scale: (k == 1 and delay <= 0) or (k == 2 and delay == SATURATED_DELAY),
+    "L1S": lambda k, delay, scale: k == 1 or (k == 2 and delay == SATURATED_DELAY),
+}
+UPPER_FLAG = "U0"
+LOWER_FLAG = "L1S"
 
 
 # ---------------------------------------------------------------- primitives
@@ -282,11 +315,50 @@ def _ratio(low, high, centre):
     return -magnitude_ if diff > 0 else magnitude_
 
 
-def candidates(plane, scales, threshold, plane_sum, span=True):
+def rule_of(rule):
+    """The span rule in force: `rule`, or RULE when it is None."""
+    rule = RULE if rule is None else rule
+    if rule not in ("grid", "refined"):
+        raise ValueError("unknown span rule %r" % (rule,))
+    return rule
+
+
+def scale_min(rule=None):
+    """Lowest legal scale word of the span rule."""
+    return SCALE_MIN_REFINED if rule_of(rule) == "refined" else SCALE_MIN_GRID
+
+
+def identification(rule=None):
+    """Identification word of the span rule (ID register, reset notice)."""
+    return ID_REFINED if rule_of(rule) == "refined" else ID_GRID
+
+
+def span_delay(plane, h, k):
+    """D* of cell (h, k): its delay offset, or -128 when it is saturated."""
+    delay, _, saturated = interpolate(plane, h, k)
+    return SATURATED_DELAY if saturated else delay
+
+
+def in_span(k, scale, delay, rule=None):
+    """Accepted-span test of lag k; delay is D*, used by the refined rule."""
+    if rule_of(rule) == "grid":
+        return k * scale < 257 * 32768
+    return (256 * k + delay - SPAN_OFFSET) * scale < SPAN_LIMIT
+
+
+def span_flags(k, scale, delay, upper=None, lower=None):
+    """Repeat flags of an accepted lag k, bit 1 upper and bit 0 lower."""
+    upper_test = UPPER_FLAGS[UPPER_FLAG if upper is None else upper]
+    lower_test = LOWER_FLAGS[LOWER_FLAG if lower is None else lower]
+    return (int(upper_test(k, delay, scale)) << 1) | int(lower_test(k, delay, scale))
+
+
+def candidates(plane, scales, threshold, plane_sum, span=True, rule=None):
     """Every arrival candidate of section 3.9, in scan order, as (h, k, v).
 
     span=False drops the accepted-span rule (for test diagnostics).
     """
+    rule = rule_of(rule)
     found = []
     for h in range(HYPOTHESES):
         for k in range(1, LAGS - 1):
@@ -301,8 +373,10 @@ def candidates(plane, scales, threshold, plane_sum, span=True):
                 continue
             if not v * 786432 > threshold * plane_sum:
                 continue
-            if span and not k * scales[h] < 257 * 32768:
-                continue
+            if span:
+                delay = span_delay(plane, h, k) if rule == "refined" else 0
+                if not in_span(k, scales[h], delay, rule):
+                    continue
             found.append((h, k, v))
     return found
 
@@ -319,15 +393,17 @@ def interpolate(plane, h, k):
     return _ratio(left, right, c), _ratio(up, down, c), False
 
 
-def peak_search(plane, scales, threshold, plane_sum, slots=4):
+def peak_search(plane, scales, threshold, plane_sum, slots=4, rule=None):
     """Strongest arrivals of the plane (sections 3.9 and 3.10).
 
     plane: plane[h][k], 12 x 256 values. scales: 12 scale words.
     Returns up to `slots` tuples (h, lag, value, saturated, delay_offset,
-    scale_offset), strongest first. slots=None keeps every candidate.
+    scale_offset), strongest first, with the repeat flags as a seventh
+    element under the refined rule. slots=None keeps every candidate.
     """
+    rule = rule_of(rule)
     ranked = []
-    for cand in candidates(plane, scales, threshold, plane_sum):
+    for cand in candidates(plane, scales, threshold, plane_sum, rule=rule):
         pos = len(ranked)
         for n, entry in enumerate(ranked):
             if entry[2] < cand[2]:
@@ -341,21 +417,26 @@ def peak_search(plane, scales, threshold, plane_sum, slots=4):
     arrivals = []
     for h, k, v in ranked:
         delay, scale, saturated = interpolate(plane, h, k)
-        arrivals.append((h, k, v, saturated, delay, scale))
+        if rule == "grid":
+            arrivals.append((h, k, v, saturated, delay, scale))
+        else:
+            flags = span_flags(k, scales[h], SATURATED_DELAY if saturated else delay)
+            arrivals.append((h, k, v, saturated, delay, scale, flags))
     return arrivals
 
 
 def arrival_words(arrival):
     """Words A and B of one arrival (interface section 4.6)."""
-    h, k, v, saturated, delay, scale = arrival
-    word_a = (h << 28) | (k << 20) | (int(saturated) << 16) | v
+    h, k, v, saturated, delay, scale = arrival[:6]
+    flags = arrival[6] if len(arrival) > 6 else 0
+    word_a = (h << 28) | (k << 20) | (flags << 17) | (int(saturated) << 16) | v
     word_b = ((scale & 0xFFFF) << 16) | (delay & 0xFFFF)
     return word_a, word_b
 
 
 # ---------------------------------------------------------------- block
 
-def block_detail(ring, coef, replica, scales, threshold, plane_shift, block_number, overrun=0):
+def block_detail(ring, coef, replica, scales, threshold, plane_shift, block_number, overrun=0, rule=None):
     """Plane, exponents, plane sum, arrivals and result words of one block."""
     base_block = (block_number - 2) % 4
     plane = []
@@ -365,7 +446,7 @@ def block_detail(ring, coef, replica, scales, threshold, plane_shift, block_numb
         plane.append(magnitude(lags, exponent, plane_shift))
         exponents.append(exponent)
     plane_sum = sum(sum(row) for row in plane)
-    arrivals = peak_search(plane, scales, threshold, plane_sum)
+    arrivals = peak_search(plane, scales, threshold, plane_sum, rule=rule)
     words = [header(OP_RESULT, overrun & 1, len(arrivals)), block_number & 0xFFFFFFFF, plane_sum]
     for n in range(4):
         words.extend(arrival_words(arrivals[n]) if n < len(arrivals) else (0, 0))
@@ -378,14 +459,14 @@ def block_detail(ring, coef, replica, scales, threshold, plane_shift, block_numb
     }
 
 
-def process_block(ring, coef, replica, scales, threshold, plane_shift, block_number, overrun=0):
+def process_block(ring, coef, replica, scales, threshold, plane_shift, block_number, overrun=0, rule=None):
     """The 11 words of block N's result packet (header first).
 
     ring: 1024 sample words as stored when block N is processed.
     replica: 512 (I, Q) in row order. scales: 12 scale words.
     """
     return block_detail(ring, coef, replica, scales, threshold, plane_shift,
-                        block_number, overrun)["words"]
+                        block_number, overrun, rule)["words"]
 
 
 def ring_after(samples, count):

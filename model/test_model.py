@@ -6,6 +6,7 @@ import os
 import sys
 
 import numpy as np
+import pytest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -145,7 +146,7 @@ def test_interpolation_offsets():
     plane[5][101] = 90
     plane[4][100] = 40
     plane[6][100] = 70
-    arrivals = km.peak_search(plane, SCALES, 256, 3072 * 12)
+    arrivals = km.peak_search(plane, SCALES, 256, 3072 * 12, rule="grid")
     assert arrivals == [(5, 100, 100, False, 42, 42)]
 
 
@@ -155,7 +156,7 @@ def test_saturated_plateau_reports_once():
         for k in (50, 51, 52):
             plane[h][k] = 65535
     total = sum(map(sum, plane))
-    arrivals = km.peak_search(plane, SCALES, 256, total)
+    arrivals = km.peak_search(plane, SCALES, 256, total, rule="grid")
     assert arrivals == [(3, 50, 65535, True, 0, 0)]
 
 
@@ -192,9 +193,136 @@ def test_span_limit_is_exact():
     total = sum(map(sum, plane))
     scales = list(SCALES)
     scales[4] = 33685
-    assert len(km.peak_search(plane, scales, 256, total)) == 1
+    assert len(km.peak_search(plane, scales, 256, total, rule="grid")) == 1
     scales[4] = 33686
-    assert km.peak_search(plane, scales, 256, total) == []
+    assert km.peak_search(plane, scales, 256, total, rule="grid") == []
+
+
+# ---------------------------------------------------------------- span rules
+
+EDGE = 0x9D2F
+
+
+def test_rule_constants():
+    assert km.SCALE_MIN_GRID == 0x8101
+    assert km.SCALE_MIN_REFINED == 0x8123
+    assert km.SCALE_MAX == 0xBE60
+    assert km.scale_min("grid") == 0x8101 and km.scale_min("refined") == 0x8123
+    assert km.SCALE_MIN == km.scale_min()
+    assert km.identification("grid") == 0x4B410100
+    assert km.identification("refined") == 0x4B410101
+    with pytest.raises(ValueError):
+        km.rule_of("exact")
+
+
+def test_grid_span_at_edge_scale():
+    assert km.in_span(209, EDGE, 128, "grid")
+    assert not km.in_span(210, EDGE, -128, "grid")
+
+
+def test_refined_span_boundary():
+    # 2^31 / 0x9D2F = 53,368.2, so lag 209 passes up to D* = 56
+    assert (256 * 209 + 56 - 192) * EDGE == 2147474952
+    assert (256 * 209 + 57 - 192) * EDGE == 2147515191
+    assert km.in_span(209, EDGE, 56, "refined")
+    assert not km.in_span(209, EDGE, 57, "refined")
+    assert all(km.in_span(208, EDGE, d, "refined") for d in range(-128, 129))
+    assert not any(km.in_span(210, EDGE, d, "refined") for d in range(-128, 129))
+
+
+def test_refined_span_limits_over_legal_scales():
+    for scale in range(km.SCALE_MIN_REFINED, km.SCALE_MAX + 1):
+        inside = ((1 << 23) - 1) // scale
+        outside = -(-258 * 32768 // scale)
+        assert km.in_span(inside, scale, 128, "refined")
+        assert not km.in_span(outside, scale, -128, "refined")
+        assert not km.in_span(255, scale, -128, "refined")
+    assert km.in_span(255, km.SCALE_MIN_REFINED - 1, -128, "refined")
+
+
+def test_saturated_cell_judged_at_minus_128():
+    # at 0xBE60 lag 173 passes with D* = -128 and fails with D* = 0
+    assert km.in_span(173, 0xBE60, -128, "refined")
+    assert not km.in_span(173, 0xBE60, 0, "refined")
+    plane = flat_plane(5)
+    for k in (173, 174):
+        plane[7][k] = 65535
+    plane[2][173] = 60000
+    plane[2][172] = 59000
+    plane[2][174] = 100
+    scales = [0xBE60] * km.HYPOTHESES
+    assert km.span_delay(plane, 7, 173) == -128
+    assert km.span_delay(plane, 2, 173) == km.interpolate(plane, 2, 173)[0] == -123
+    total = sum(map(sum, plane))
+    assert km.peak_search(plane, scales, 256, total, rule="grid") == []
+    arrivals = km.peak_search(plane, scales, 256, total, rule="refined")
+    assert arrivals == [(7, 173, 65535, True, 0, 0, 0b10), (2, 173, 60000, False, -123, 0, 0b10)]
+
+
+def test_rejected_candidate_takes_no_place():
+    plane = flat_plane(1)
+    for n, h in enumerate((1, 3, 5, 7)):
+        plane[h][40 + 20 * n] = 1000 - n
+    plane[9][200] = 5000
+    plane[9][199] = 4000
+    plane[9][201] = 200
+    total = sum(map(sum, plane))
+    scales = list(SCALES)
+    scales[9] = 0xAB00
+    assert not km.in_span(200, 0xAB00, km.span_delay(plane, 9, 200), "refined")
+    arrivals = km.peak_search(plane, scales, 256, total, rule="refined")
+    assert [(a[0], a[1]) for a in arrivals] == [(1, 40), (3, 60), (5, 80), (7, 100)]
+    assert [a[6] for a in arrivals] == [0, 0, 0, 0]
+
+
+def test_flags_of_the_model():
+    # upper: k S >= 2^23; lower: lag 1, or lag 2 when saturated
+    assert km.span_flags(208, EDGE, -128) == 0
+    assert km.span_flags(209, EDGE, -128) == 0b10
+    assert km.span_flags(1, EDGE, 128) == 0b01
+    assert km.span_flags(2, EDGE, -128) == 0b01
+    assert km.span_flags(2, EDGE, -127) == 0
+
+
+def test_flag_variants():
+    assert km.span_flags(209, EDGE, -71, upper="U64") >> 1 == 1
+    assert km.span_flags(209, EDGE, -72, upper="U64") >> 1 == 0
+    assert km.span_flags(1, EDGE, -65, lower="L64") & 1 == 1
+    assert km.span_flags(1, EDGE, -64, lower="L64") & 1 == 0
+    assert km.span_flags(1, EDGE, 0, lower="L0") & 1 == 1
+    assert km.span_flags(1, EDGE, 1, lower="L0") & 1 == 0
+    assert km.span_flags(1, EDGE, 128, lower="L1") & 1 == 1
+    assert km.span_flags(2, EDGE, -128, lower="L1") & 1 == 0
+    assert km.span_flags(2, EDGE, -128, lower="L0S") & 1 == 1
+    assert km.span_flags(1, EDGE, 1, lower="L0S") & 1 == 0
+
+
+def test_flags_in_word_a():
+    grid = (5, 100, 1234, False, -3, 7)
+    word_a, word_b = km.arrival_words(grid)
+    assert word_a == 0x564004D2 and word_b == 0x0007FFFD
+    assert km.arrival_words(grid + (0b10,)) == (word_a | 1 << 18, word_b)
+    assert km.arrival_words(grid + (0b01,)) == (word_a | 1 << 17, word_b)
+
+
+def test_default_follows_rule():
+    plane = flat_plane(1)
+    plane[4][250] = 1000
+    plane[6][1] = 900
+    total = sum(map(sum, plane))
+    assert km.peak_search(plane, SCALES, 256, total) == km.peak_search(plane, SCALES, 256, total, rule=km.RULE)
+    assert km.candidates(plane, SCALES, 256, total) == km.candidates(plane, SCALES, 256, total, rule=km.RULE)
+    lengths = {"grid": 6, "refined": 7}
+    assert [len(a) for a in km.peak_search(plane, SCALES, 256, total)] == [lengths[km.RULE]] * 2
+
+
+def test_block_takes_the_rule():
+    ring = [0] * km.RING
+    coef = [[0] * km.TAPS for _ in range(km.PHASES)]
+    replica = [(0, 0)] * km.POINTS
+    for rule in ("grid", "refined"):
+        words = km.process_block(ring, coef, replica, SCALES, 0x400, 0, 7, rule=rule)
+        assert words[:3] == [km.header(km.OP_RESULT, 0, 0), 7, 0]
 
 
 # ---------------------------------------------------------------- packets

@@ -3,6 +3,7 @@
 # ============================================================================
 
 include = "signoff/kohat_acq_common.toml"
+design  = "design.json"
 
 # The flow's repair stage reads this configuration's extraction of the
 # routed database before fill (layout = build/flow/10_route).

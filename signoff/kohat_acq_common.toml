@@ -3,7 +3,6 @@
 # ============================================================================
 
 include  = "signoff/kohat_acq.limits.toml"
-design   = "design.json"
 patience = 4
 
 # ---------------------------------------------------------------- ports

@@ -3,6 +3,7 @@
 # ============================================================================
 
 include = "signoff/kohat_acq_common.toml"
+design  = "design.json"
 
 # The flow's repair round reads this configuration's extraction of the
 # first round's database (layout = build/flow/eco/1_moved).

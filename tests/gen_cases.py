@@ -169,7 +169,7 @@ def run_block(samples, block, threshold, plane_shift, scales):
 
 
 def describe(arrival):
-    h, k, v, saturated, delay, scale = arrival
+    h, k, v, saturated, delay, scale = arrival[:6]
     return "h=%d lag=%d power=%d%s delay=%+d/256 scale=%+d/256" % (
         h, k, v, " saturated" if saturated else "", delay, scale)
 
@@ -180,7 +180,7 @@ def matches(found, planted, block, saturated=False):
     A saturated peak is reported at the first cell of its flat top, so it
     may lie one hypothesis or two lags away, with zero offsets.
     """
-    h, k, v, flag, delay, _ = found
+    h, k, v, flag, delay, _ = found[:6]
     if saturated:
         return abs(h - planted.h) <= 1 and abs(k - planted.expected_lag(block, h)) <= 2
     return h == planted.h and abs(k + delay / 256 - planted.expected_lag(block, h)) <= 1
