@@ -401,3 +401,78 @@ its findings.
        database of each revision, which fails above 100 um and rejects
        a register moved away (``tests/cases/check_floorplan``); run 021:
        at most 97.1 um in the base and 98.1 um in the revision
+
+
+4. Review for release 1.3
+=========================
+
+Section 15 of the plan, the span rule on the refined lag made as a
+functional ECO, was read against the requirements, the specification, the
+model, the peak engine's RTL, the ECO scripts and the run records by one
+reader with no part in it, by reading only. Its peak-shape figures were
+worked by hand on an ideal peak and are checked here by the model's sweep
+(``model/span_sweep.py``). The next table gives its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R23
+     - The lower end of a block's span is exact, but the parabolic estimate
+       is pulled toward the cell centre by up to about 0.21 lag. An exact
+       division on the refined lag therefore loses arrivals: at
+       S = 0x86AF, lags 243.59 to 243.80 are reported by neither block.
+     - serious
+     - The refined rule errs toward reporting twice by a margin of 1/4
+       lag, ``(256 k + D* - 192) S < 2^31``, and flags every report that
+       the next or the previous block may repeat (specification, sections
+       3.9.1 and 3.9.2). The scale's lower bound rises to 0x8123.
+     - the model's sweep (no arrival lost, every double report flagged,
+       worst estimator error 0.213 lag) and the bench case
+       ``span_refined``
+   * - R24
+     - A saturated cell has offset 0 and is the first of its plateau. At
+       S = 0x9D2F a plateau whose left edge lies at lags 208.0 to 208.47
+       is rejected by a refined rule that judges it with offset 0, and
+       the next block cannot find it.
+     - serious
+     - A saturated candidate is judged with D* = -128. The sweep shows
+       that the grid rule of release 1.2 reports this plateau as well
+       (cell 209 at 0x9D2F lies below 257 samples), so the loss belongs
+       to a refined rule without this term.
+     - the model's sweep on saturated plateaus, and the plateau at
+       0x9D2F in the bench case ``span_refined``
+   * - R25
+     - Synthesis is flat, so a fresh synthesis renumbers every gate, and
+       a comparison of flat netlists finds thousands of changed cells
+       against the 800-cell bound.
+     - serious
+     - The new logic is a module of its own (``rtl/span_rule.sv`` in the
+       copy), synthesized alone and spliced into the routed database at
+       named registers and nets (``eco/span_patch.sv``). It judges a band
+       candidate with the peak engine's own divider.
+     - the frozen check's cell figures and the equiv and rtl checks of
+       ``kohat_acq_fix``
+   * - R26
+     - Four levels in one whole run take about 6 h 53 min without
+       contention.
+     - serious
+     - ``kohat_acq_eco`` leaves the release run and stays buildable by
+       ``make eco-views``. The patch is synthesized beside the base, each
+       level's own checks run as soon as it is built, and the base's
+       sign-off runs beside the fix's build.
+     - the release run's timeline
+   * - R27
+     - At 0x8101 one 1/256-lag step at lag 255 is owned but never scanned.
+       New registers on an ungated leaf would change their clock against
+       the RTL.
+     - minor
+     - The raised bound closes the step. The new registers take a leaf of
+       the peak engine's gated clock.
+     - the model's tests of the bound, and the clocks and equiv checks of
+       ``kohat_acq_fix``

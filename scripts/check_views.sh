@@ -49,30 +49,45 @@ done
 # Each corner's max model is compared with the block's derated timing on
 # setup and late arrivals, its min model on hold and early arrivals; both
 # must be optimistic by at most 5 ps on every arc (scripts/compare_arcs.py).
+# The models are written in the functional mode, and a top level times its
+# shift mode with them too, so each is also compared with the block's shift
+# timing. The shift SDC is read without its input drivers, as the
+# functional one was for the models.
+grep -v '^set_driving_cell' "$views/${DESIGN}_shift.sdc" > "$checks/${DESIGN}_shift_arcs.sdc"
 for corner in $VIEW_CORNERS; do
-  block=$checks/arcs_block_$corner.tsv
-  rm -f "$block"
-  ARC_SIDE=block ARC_NETLIST=$views/$DESIGN.v ARC_SPEF=$views/${DESIGN}_$corner.spef \
-    ARC_SDC=$checks/${DESIGN}_model.sdc ARC_OUT=$block \
-    ARC_LIBS="$CELL_LIB_DIR/sky130_fd_sc_hd__$corner.lib $sram_libs" \
-    sta -exit -no_init scripts/view_arcs.tcl > "$checks/arcs_block_$corner.log" 2>&1
-  for side in max min; do
-    lib=$views/${DESIGN}_${corner}_$side.lib
-    model=$checks/arcs_model_${corner}_$side.tsv
-    rm -f "$model"
-    if [ -s "$lib" ]; then
-      ARC_SIDE=model ARC_NETLIST=$views/$DESIGN.v ARC_LIBS=$lib ARC_OUT=$model \
-        sta -exit -no_init scripts/view_arcs.tcl > "$checks/arcs_model_${corner}_$side.log" 2>&1
+  for mode in func shift; do
+    sdc=$checks/${DESIGN}_model.sdc
+    suffix=""
+    if [ "$mode" = shift ]; then
+      sdc=$checks/${DESIGN}_shift_arcs.sdc
+      suffix=_shift
     fi
-    if [ ! -s "$model" ] || [ ! -s "$block" ]; then
-      echo "FAIL arcs $corner $side: no figures (see $checks/arcs_*_$corner*.log)"
-      failures=$((failures + 1))
-      continue
-    fi
-    if ! scripts/compare_arcs.py $side $corner "$lib" "$model" "$block" $tolerance \
-         | tee "$checks/arcs_${corner}_$side.txt"; then
-      failures=$((failures + 1))
-    fi
+    block=$checks/arcs_block_$corner$suffix.tsv
+    rm -f "$block"
+    ARC_SIDE=block ARC_MODE=$mode ARC_NETLIST=$views/$DESIGN.v ARC_SPEF=$views/${DESIGN}_$corner.spef \
+      ARC_SDC=$sdc ARC_OUT=$block \
+      ARC_LIBS="$CELL_LIB_DIR/sky130_fd_sc_hd__$corner.lib $sram_libs" \
+      sta -exit -no_init scripts/view_arcs.tcl > "$checks/arcs_block_$corner$suffix.log" 2>&1
+    for side in max min; do
+      lib=$views/${DESIGN}_${corner}_$side.lib
+      model=$checks/arcs_model_${corner}_$side$suffix.tsv
+      rm -f "$model"
+      if [ -s "$lib" ]; then
+        ARC_SIDE=model ARC_MODE=$mode ARC_NETLIST=$views/$DESIGN.v ARC_LIBS=$lib ARC_OUT=$model \
+          sta -exit -no_init scripts/view_arcs.tcl > "$checks/arcs_model_${corner}_$side$suffix.log" 2>&1
+      fi
+      if [ ! -s "$model" ] || [ ! -s "$block" ]; then
+        echo "FAIL arcs $corner $side${suffix/_/ }: no figures (see $checks/arcs_*_$corner*$suffix.log)"
+        grep -h -m1 "^Error" "$checks/arcs_block_$corner$suffix.log" "$checks/arcs_model_${corner}_$side$suffix.log" 2>/dev/null \
+          | sed "s/^/  /"
+        failures=$((failures + 1))
+        continue
+      fi
+      if ! scripts/compare_arcs.py $side $corner $mode "$lib" "$model" "$block" $tolerance \
+           | tee "$checks/arcs_${corner}_$side$suffix.txt"; then
+        failures=$((failures + 1))
+      fi
+    done
   done
 done
 

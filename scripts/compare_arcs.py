@@ -3,13 +3,14 @@
 # compare_arcs.py : one timing model of a pair against the block
 # ============================================================================
 """Compares the port arcs of a max or min timing model with the block's own
-timing for that model's check, at one corner.
+timing for that model's check, at one corner and in one mode.
 
-    compare_arcs.py SIDE CORNER MODEL_LIB MODEL_ARCS BLOCK_ARCS TOLERANCE
+    compare_arcs.py SIDE CORNER MODE MODEL_LIB MODEL_ARCS BLOCK_ARCS TOLERANCE
 
 SIDE is max (setup and late arrivals against the block's derated timing) or
-min (hold and early arrivals). MODEL_ARCS and BLOCK_ARCS are written by
-scripts/view_arcs.tcl. The model's clock tree value on clk is read from
+min (hold and early arrivals). MODE is func or shift, the mode of the
+block's SDC. MODEL_ARCS and BLOCK_ARCS are written by scripts/view_arcs.tcl
+in that mode. The model's clock tree value on clk is read from
 MODEL_LIB: max_clock_tree_path against the latest late register clock pin,
 or min_clock_tree_path against the earliest early one. An arc is optimistic
 when the model's setup, hold, late arrival or clock tree is earlier than the
@@ -23,7 +24,8 @@ import sys
 
 ARCS = {"max": ("setup", "late"), "min": ("hold", "early")}
 ORDER = ("sample_data", "sample_valid", "pkt_in_data", "pkt_in_valid", "pkt_out_ready",
-         "pkt_out_data", "pkt_out_valid", "pkt_in_ready", "sample_ready")
+         "scan_in", "rst_n", "pkt_out_data", "pkt_out_valid", "pkt_in_ready", "sample_ready",
+         "scan_out")
 
 
 def read_arcs(path):
@@ -40,15 +42,17 @@ def read_arcs(path):
 
 
 def main():
-    if len(sys.argv) != 7:
+    if len(sys.argv) != 8:
         sys.exit(__doc__)
-    side, corner, model_lib, model_arcs, block_arcs, tolerance = sys.argv[1:]
+    side, corner, mode, model_lib, model_arcs, block_arcs, tolerance = sys.argv[1:]
     tolerance = float(tolerance)
     if side not in ARCS:
         sys.exit(f"FAIL arcs: unknown side {side}")
+    if mode not in ("func", "shift"):
+        sys.exit(f"FAIL arcs: unknown mode {mode}")
     model = read_arcs(model_arcs)
     block = read_arcs(block_arcs)
-    name = f"arcs {corner} {side}"
+    name = f"arcs {corner} {side}" if mode == "func" else f"arcs {corner} {side} {mode}"
 
     bad = []
     count = 0

@@ -21,8 +21,10 @@ for cell in sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8;
   sram_models+=("$out/$cell.v")
 done
 
-# RTL_DIR can point at another copy of rtl/, such as a candidate fix.
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# RTL_DIR can point at another copy of rtl/, such as a candidate fix, and
+# DESIGN_JSON at a patched copy's design.json, whose paths count from here.
+design=${DESIGN_JSON:-design.json}
+rtl=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['files']))")
 if [ -n "${RTL_DIR:-}" ]; then
   rtl=$(sed "s|rtl/|$RTL_DIR/|g" <<< "$rtl")
 fi

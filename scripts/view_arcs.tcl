@@ -4,7 +4,8 @@
 
 # Run by sta -no_init, once with ARC_SIDE=model on a timing model in a
 # wrapper and once with ARC_SIDE=block on the netlist, its SPEF and the SDC
-# that the model was written from. Each side writes ARC_OUT, one line for
+# of one mode, ARC_MODE: func (the default, from which the model was
+# written) or shift. Each side writes ARC_OUT, one line for
 # each port bit, arc and edge of the data at the port, in ns, with and
 # without the SDC's derates:
 #   setup  t_su  latest arrival at the port before the capture edge
@@ -19,12 +20,27 @@ set side    $::env(ARC_SIDE)
 set netlist $::env(ARC_NETLIST)
 set design  $::env(DESIGN)
 
-# Every data port of the two links and the sample input. rst_n is bounded
-# by a maximum delay from its pin rather than timed against the clock, and
-# the scan ports are held by case analysis in the functional SDC, so the
-# models carry no arcs on them that this comparison could time.
-set inputs  {sample_data sample_valid pkt_in_data pkt_in_valid pkt_out_ready}
-set outputs {pkt_out_data pkt_out_valid pkt_in_ready sample_ready}
+set mode func
+if {[info exists ::env(ARC_MODE)]} { set mode $::env(ARC_MODE) }
+if {$mode ni {func shift}} {
+  error "unknown mode $mode"
+}
+
+# Every data port of the two links, the sample input and the scan chains.
+# scan_en and test_mode have no arc in any model, because both modes hold
+# them by case analysis (0 in func, 1 in shift). Scan capture, where scan_en
+# switches, is not a signed-off mode. clk gives the clock tree figures.
+set inputs  {sample_data sample_valid pkt_in_data pkt_in_valid pkt_out_ready scan_in}
+set outputs {pkt_out_data pkt_out_valid pkt_in_ready sample_ready scan_out}
+
+# rst_n is bounded by a maximum delay from its pin and has no hold check.
+# write_timing_model still turns the end of that path, the setup of the
+# reset synchronizer's first stage, into a setup arc against clk, so the
+# block side clears the bound to time the same check. In the shift mode
+# rst_n is held inactive and reaches every clear through the test-mode
+# bypass. No model carries that, so rst_n is not compared there.
+set resets {}
+if {$mode eq "func"} { set resets {rst_n} }
 
 # ---------------------------------------------------------------- design
 foreach lib $::env(ARC_LIBS) {
@@ -71,6 +87,9 @@ if {$side eq "model"} {
   read_spef $spef
   sta::set_path_divider /
   read_sdc $::env(ARC_SDC)
+  foreach port $resets {
+    unset_path_exceptions -setup -from [get_ports $port]
+  }
 
   # A model holds no uncertainty, which the top level sets for itself.
   set_clock_uncertainty -setup 0.0 [get_clocks clk]
@@ -128,8 +147,8 @@ proc ends {direction port edge delay} {
   list $start [get_property [lindex $points end] arrival] [get_property [lindex $paths 0] slack]
 }
 
-# {port arc edge} -> ns, for the four arcs of every checked port bit on
-# both edges, and on the block side the clock tree's two figures.
+# {port arc edge} -> ns, for the arcs of every checked port bit on both
+# edges, and on the block side the clock tree's two figures.
 proc figures {} {
   set found {}
   foreach bus $::inputs {
@@ -140,6 +159,13 @@ proc figures {} {
         lassign [ends from $port $edge min] start arrival slack
         dict set found [list [get_full_name $port] hold $edge] [expr {$start - $slack}]
       }
+    }
+  }
+  foreach name $::resets {
+    set port [get_ports $name]
+    foreach edge {rise fall} {
+      lassign [ends from $port $edge max] start arrival slack
+      dict set found [list [get_full_name $port] setup $edge] [expr {$::period - $start - $slack}]
     }
   }
   foreach bus $::outputs {

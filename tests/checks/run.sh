@@ -149,8 +149,12 @@ fi
 # netlist whose first SRAM takes its power from VGND; the flow's own SDC,
 # which needs the sign-off command's helper; the hand-off SDC naming a port
 # that does not exist; the plain model, written without the derates, in
-# place of both models of the pair; and a max model whose setup arcs on
-# sample_data[5] are 0.1 ns early.
+# place of both models of the pair; a max model whose setup arcs on
+# sample_data[5] are 0.1 ns early; a min model whose hold arcs on scan_in[3]
+# are 0.1 ns early, which the shift comparison must reject too; a min model
+# whose clock-to-output arcs on scan_out[6] are 0.1 ns late; a max model
+# without the arc of scan_out[5]; and a max model whose setup arc on rst_n
+# is 0.1 ns early.
 if wanted views; then
 views=$build/views_out
 slow_corner=${VIEW_CORNERS%% *}
@@ -211,6 +215,61 @@ open(moved, "w").write(text)
 PYTHON
 expect_failure views_early_setup '^FAIL arcs [A-Za-z0-9_]* max: [0-9][0-9]* arcs' \
   env VIEW_CORNERS=$slow_corner scripts/check_views.sh "$out/views_early_setup" "$database"
+
+# move_arc SOURCE COPY PIN TIMING_TYPE NS: every delay or constraint table of
+# one timing group of one pin moved by NS, slew tables left alone
+move_arc() {
+  python3 - "$@" <<'PYTHON'
+import re, sys
+source, moved, pin, timing_type, amount = sys.argv[1:]
+text = open(source).read()
+start = text.index(f'pin("{pin}")')
+arc = text.index(f"timing_type : {timing_type};", start)
+end = min([place for place in (text.find("timing()", arc), text.find("pin(", arc)) if place > 0] + [len(text)])
+table = re.compile(r'((?:cell_rise|cell_fall|rise_constraint|fall_constraint)\(\w+\)\s*\{[^}]*?values\(")([^"]*)')
+def move(match):
+    numbers = re.sub(r"-?[0-9]+\.[0-9]+", lambda number: "%.5f" % (float(number.group(0)) + float(amount)), match.group(2))
+    return match.group(1) + numbers
+segment, count = table.subn(move, text[arc:end])
+if count == 0:
+    sys.exit(f"no table in the {timing_type} arc of {pin}")
+open(moved, "w").write(text[:arc] + segment + text[end:])
+PYTHON
+}
+
+copy_views views_scan_in_hold ${DESIGN}_${slow_corner}_min.lib
+move_arc "$views/${DESIGN}_${slow_corner}_min.lib" "$out/views_scan_in_hold/${DESIGN}_${slow_corner}_min.lib" \
+  'scan_in[3]' hold_rising -0.1
+expect_failure views_scan_in_hold '^FAIL arcs [A-Za-z0-9_]* min shift: [0-9][0-9]* arcs' \
+  env VIEW_CORNERS=$slow_corner scripts/check_views.sh "$out/views_scan_in_hold" "$database"
+
+copy_views views_scan_out_early ${DESIGN}_${slow_corner}_min.lib
+move_arc "$views/${DESIGN}_${slow_corner}_min.lib" "$out/views_scan_out_early/${DESIGN}_${slow_corner}_min.lib" \
+  'scan_out[6]' rising_edge 0.1
+expect_failure views_scan_out_early '^FAIL arcs [A-Za-z0-9_]* min: [0-9][0-9]* arcs' \
+  env VIEW_CORNERS=$slow_corner scripts/check_views.sh "$out/views_scan_out_early" "$database"
+
+copy_views views_scan_out_missing ${DESIGN}_${slow_corner}_max.lib
+python3 - "$views/${DESIGN}_${slow_corner}_max.lib" "$out/views_scan_out_missing/${DESIGN}_${slow_corner}_max.lib" <<'PYTHON'
+import sys
+source, cut = sys.argv[1:]
+text = open(source).read()
+start = text.index("timing()", text.index('pin("scan_out[5]")'))
+depth = 0
+for end in range(text.index("{", start), len(text)):
+    depth += {"{": 1, "}": -1}.get(text[end], 0)
+    if depth == 0:
+        break
+open(cut, "w").write(text[:start] + text[end + 1:])
+PYTHON
+expect_failure views_scan_out_missing 'no max path rise_to scan_out\[5\]' \
+  env VIEW_CORNERS=$slow_corner scripts/check_views.sh "$out/views_scan_out_missing" "$database"
+
+copy_views views_reset_early ${DESIGN}_${slow_corner}_max.lib
+move_arc "$views/${DESIGN}_${slow_corner}_max.lib" "$out/views_reset_early/${DESIGN}_${slow_corner}_max.lib" \
+  rst_n setup_rising -0.1
+expect_failure views_reset_early '^  rst_n setup [a-z]*: model' \
+  env VIEW_CORNERS=$slow_corner scripts/check_views.sh "$out/views_reset_early" "$database"
 fi
 
 # ---------------------------------------------------------------- revision's change bound
