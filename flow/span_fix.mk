@@ -40,3 +40,43 @@ fix-function: $(FIX_SRC)/design.json
 
 fix-sweep:
 	python3 model/span_sweep.py
+
+# ---------------------------------------------------------------- failing case first
+# The copy's testbench runs its case span_refined on the RTL that a
+# design.json names: release 1.2's (fix-failing-frozen), which must fail on
+# the case's result words, and the patched copy's (fix-failing-fixed), which
+# must pass. The failing lines are kept in failing.log.
+FIX_FAILING   := build/fix/failing
+FIX_BENCH_RUN  = +test=span_refined +cases=$(FIX_SRC)/tests/cases/ +period_ns=12.5
+
+.PHONY: fix-failing-frozen fix-failing-fixed
+
+fix-failing-frozen: $(FIX_SRC)/design.json
+	$(MAKE) --no-print-directory fix-failing-build FAILING_DESIGN=design.json FAILING_OUT=$(FIX_FAILING)/frozen
+	-$(FIX_FAILING)/frozen/obj/Vkohat_acq_tb $(FIX_BENCH_RUN) > $(FIX_FAILING)/frozen/run.log 2>&1
+	grep "CHECK:\|BENCH" $(FIX_FAILING)/frozen/run.log > $(FIX_FAILING)/frozen/failing.log || true
+	cat $(FIX_FAILING)/frozen/failing.log
+	grep -q "^BENCH FAIL" $(FIX_FAILING)/frozen/run.log
+	grep -q "result packet of block [0-9]* word" $(FIX_FAILING)/frozen/run.log
+
+fix-failing-fixed: $(FIX_SRC)/design.json
+	$(MAKE) --no-print-directory fix-failing-build FAILING_DESIGN=$(FIX_SRC)/design.json FAILING_OUT=$(FIX_FAILING)/fixed
+	$(FIX_FAILING)/fixed/obj/Vkohat_acq_tb $(FIX_BENCH_RUN) > $(FIX_FAILING)/fixed/run.log 2>&1
+	grep "result block\|BENCH" $(FIX_FAILING)/fixed/run.log
+	grep -q "^BENCH PASS" $(FIX_FAILING)/fixed/run.log
+	! grep -q "CHECK:\|BENCH FAIL" $(FIX_FAILING)/fixed/run.log
+
+# The SRAM models print every access unless VERBOSE is 0.
+.PHONY: fix-failing-build
+fix-failing-build:
+	rm -rf $(FAILING_OUT)
+	mkdir -p $(FAILING_OUT)
+	for cell in $(SRAM_CELLS); do \
+	  sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $(SRAM_DIR)/verilog/$$cell.v > $(FAILING_OUT)/$$cell.v; \
+	done
+	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique --top-module kohat_acq_tb --Mdir $(FAILING_OUT)/obj \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  $$(python3 -c "import json; print(' '.join(json.load(open('$(FAILING_DESIGN)'))['files']))") \
+	  $(foreach cell,$(SRAM_CELLS),$(FAILING_OUT)/$(cell).v) scripts/clock_gate_cell.v \
+	  $(FIX_SRC)/tb/kohat_acq_tb.sv > $(FAILING_OUT)/build.log 2>&1 || (tail -20 $(FAILING_OUT)/build.log; false)
