@@ -12,7 +12,7 @@ UNIT_BENCHES   := tests/unit/fft/fft_unit.py tests/unit/magnitude/magnitude_unit
 
 # ---------------------------------------------------------------- CI test
 # Every step runs, and the last line counts the steps that passed and failed.
-TEST_STEPS := model-test case-check function ci-flow early own-checks unit
+TEST_STEPS := model-test case-check function ci-flow early own-checks unit fix-test
 
 test:
 	@mkdir -p $(CI_OUT)
@@ -26,7 +26,7 @@ test:
 	test $$failed -eq 0
 
 model-test:
-	python3 -m pytest -q model/test_model.py
+	python3 -m pytest -q model/test_model.py model/test_span_sweep.py
 
 case-check:
 	python3 tests/gen_cases.py --check

@@ -11,7 +11,7 @@ FIX_BUILD  := build/fix/flow
 FIX_CONFIG := signoff/kohat_acq_fix.toml
 FIX_COPIED := rtl tb model tests design.json
 
-.PHONY: fix-src fix-synth fix-function fix-sweep
+.PHONY: fix-src fix-synth fix-function fix-sweep fix-test
 
 # ---------------------------------------------------------------- patched copy
 SOURCES_fix_src := $(FIX_PATCH) scripts/rebase_design.py $(shell git ls-files $(FIX_COPIED) 2>/dev/null)
@@ -39,6 +39,14 @@ fix-function: $(FIX_SRC)/design.json
 	signoff run $(FIX_CONFIG) -j $(SIGNOFF_CORES) --only design,bench,coverage,mutants --out $(CI_OUT)/fix_function
 
 fix-sweep:
+	python3 model/span_sweep.py
+
+# The CI part: the copy's model tests, its peak engine unit bench, its
+# testbench through the command, and the model's sweep.
+fix-test: $(FIX_SRC)/design.json
+	python3 -m pytest -q $(FIX_SRC)/model/test_model.py
+	python3 $(FIX_SRC)/tests/unit/peak/run_peak.py --build build/fix/peak
+	signoff run $(FIX_CONFIG) -j $(SIGNOFF_CORES) --only design,bench --out $(CI_OUT)/fix_bench
 	python3 model/span_sweep.py
 
 # ---------------------------------------------------------------- failing case first
