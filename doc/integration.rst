@@ -404,9 +404,25 @@ and hold figures are the latest and earliest arrival at the port after
 the clock edge at ``clk`` that the port still accepts, and the
 clock-to-output figures the latest and earliest arrival at the port. The
 max model is compared on setup and late arrivals, the min model on hold
-and early arrivals, each bit and edge of every sample and packet port
-(``scripts/compare_arcs.py``), and the check fails when any arc is
-optimistic by more than 5 ps. It rejected a pair made without the
+and early arrivals, each bit and edge of every sample, packet and scan
+data port and the setup of ``rst_n`` (``scripts/compare_arcs.py``), and
+the check fails when any arc is optimistic by more than 5 ps. Each model
+is compared with the block timed in the functional mode and again in the
+shift mode, where ``rst_n`` is left out because it is held inactive and
+reaches every clear through the test-mode bypass. ``scan_en`` and
+``test_mode`` carry no arc in any model, because both modes hold them by
+case analysis.
+
+The ``rst_n`` arc is the setup of the reset synchronizer's first stage,
+which write_timing_model makes of the end of the pin's maximum-delay
+bound. The bound itself (6 ns in the functional mode, 20 ns in the shift
+mode) cannot be carried by a Liberty model and is the top level's to
+meet, and ``rst_n`` must be held inactive while scan shifts.
+
+Release 1.2's models were padded on the sample and packet ports alone.
+Compared on run 021's views, their ``scan_out`` arcs were up to 366 ps
+optimistic at ss_100C_1v60, ``scan_in`` up to 241 ps and ``rst_n`` 197 ps;
+the models of later runs are padded on these ports as well. It rejected a pair made without the
 derates (the plain model as both models: 412.2 ps optimistic at
 ss_100C_1v60, run 021) and a max model with one setup constraint lowered
 by 0.1 ns (100.0 ps, run 021; ``tests/checks/run.sh``, group

@@ -24,6 +24,8 @@ HEIGHT = int(die.dy() * scale)
 
 # unit colours, by the first part of the instance name
 UNITS = [
+    ("eco_", (230, 20, 120)),
+    ("u_peak_engine.u_span_rule", (230, 20, 120)),
     ("u_fft_engine", (214, 96, 77)),
     ("u_resampler", (77, 146, 214)),
     ("u_peak_engine", (120, 190, 90)),
