@@ -88,3 +88,47 @@ fix-failing-build:
 	  $$(python3 -c "import json; print(' '.join(json.load(open('$(FAILING_DESIGN)'))['files']))") \
 	  $(foreach cell,$(SRAM_CELLS),$(FAILING_OUT)/$(cell).v) scripts/clock_gate_cell.v \
 	  $(FIX_SRC)/tb/kohat_acq_tb.sv > $(FAILING_OUT)/build.log 2>&1 || (tail -20 $(FAILING_OUT)/build.log; false)
+
+# ---------------------------------------------------------------- patch netlist
+# The patch's own logic (eco/span_patch.sv on the copy's span_rule) and the
+# glue of the new constants (eco/constant_patch.sv), each synthesized alone.
+# Their cells are counted here, ahead of the splice.
+FIX_PATCH_NETLISTS := $(FIX_BUILD)/patch/span_patch.v $(FIX_BUILD)/patch/constant_patch.v
+
+SOURCES_fix_patch := $(SCRIPTS)/synth_patch.tcl eco/span_patch.sv eco/constant_patch.sv flow/config.mk
+
+.PHONY: fix-patch-netlist fix-splice fix-splice-check
+
+fix-patch-netlist: $(FIX_PATCH_NETLISTS)
+	@grep -H -E "^ +[0-9]+ .* cells$$" $(FIX_BUILD)/patch/*_stat.txt
+
+$(FIX_PATCH_NETLISTS) &: $(FIX_SRC)/design.json $(call stamp,fix_patch)
+	@mkdir -p $(FIX_BUILD)/logs
+	FIX_SRC=$(FIX_SRC) FIX_BUILD=$(FIX_BUILD) yosys -c $(SCRIPTS)/synth_patch.tcl > $(FIX_BUILD)/logs/synth_patch.log 2>&1 \
+	  || (tail -20 $(FIX_BUILD)/logs/synth_patch.log; false)
+	@grep -A100 "Printing statistics" $(FIX_BUILD)/logs/synth_patch.log | grep -E "^ +[0-9]+ .*(cells|sky130)"
+
+# ---------------------------------------------------------------- splice
+# The patch goes into the routed base by register and net names, with the
+# fresh synthesis of the copy (make fix-synth) naming the new registers and
+# giving the peak engine's state logic. New cells are left unplaced.
+FIX_SPLICED := $(FIX_BUILD)/1_spliced
+
+SOURCES_fix_splice := $(SCRIPTS)/fix_splice.py $(SCRIPTS)/netlist_tools.py flow/span_fix.mk
+
+fix-splice: $(FIX_SPLICED).odb
+
+$(FIX_SPLICED).odb $(FIX_SPLICED).v &: $(FINAL).odb $(FINAL).v $(FIX_BUILD)/1_synth.v $(FIX_PATCH_NETLISTS) \
+                                       $(call stamp,fix_splice)
+	@mkdir -p $(FIX_BUILD)/logs
+	FIX_BUILD=$(FIX_BUILD) openroad -python -exit -threads $(THREADS) $(SCRIPTS)/fix_splice.py \
+	  > $(FIX_BUILD)/logs/fix_splice.log 2>&1 || (tail -20 $(FIX_BUILD)/logs/fix_splice.log; false)
+	@grep "touched cells" $(FIX_BUILD)/logs/fix_splice.log
+
+# ---------------------------------------------------------------- splice check
+# The command's equiv check holds the spliced database against the fresh
+# synthesis, and its rtl check against the patched RTL, before placement.
+FIX_SPLICE_CHECK := build/fix/signoff_splice
+
+fix-splice-check: $(FIX_SPLICED).odb $(FIX_BUILD)/1_synth.v $(FIX_SRC)/design.json
+	signoff run $(FIX_CONFIG) -j $(SIGNOFF_CORES) --only equiv,rtl -D layout=$(FIX_SPLICED) --out $(FIX_SPLICE_CHECK)
