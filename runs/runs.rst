@@ -38,4 +38,6 @@ Run   Change                Stage       WNS ns   TNS ns    Hold ns  Overflow  DR
 020   I/O rev., pins only   sign-off    +0.193   0.00      +0.103   0         0      498,365    020-release-run
 021   1.2, one whole run    sign-off    +0.638   0.00      +0.102   0         0      498,297    021-release-run
 021   I/O revision          sign-off    +0.193   0.00      +0.103   0         0      498,365    021-release-run
+022   span fix, splice      splice      --       --        --       --        --     --         022-span-fix-splice
+022   span fix, route c     eco route   --       --        --       --        38     --         022-span-fix-splice
 ====  ====================  ==========  =======  ========  =======  ========  =====  =========  =====================

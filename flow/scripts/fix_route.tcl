@@ -90,14 +90,26 @@ foreach inst $new {
   }
 }
 
-# ---------------------------------------------------------------- legalize
-# Every other cell is held while the new ones are legalized.
+# ---------------------------------------------------------------- place
+# Every other cell is held while the new ones are placed from those starts.
+# The median alone left the cell that reads even_position[23], whose
+# register stands a millimetre from the rest of the rule's inputs, at the
+# far end of a net that crossed the work0 macro; the global placer, with
+# every old cell fixed, cut the design's wire by about 50,000 um more
+# (run 022).
 set held {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new $inst] < 0} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
+}
+foreach inst $anchored {
+  $inst setPlacementStatus FIRM
+}
+global_placement -skip_initial_place -density $::env(PLACE_DENSITY) -skip_io
+foreach inst $anchored {
+  $inst setPlacementStatus PLACED
 }
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 detailed_placement -max_displacement {600 200}

@@ -110,6 +110,63 @@ with this release's scripts).
 | revision: cells touched (bound 800) | 89 (22 added, 49 moved, 18 resized) | 16 (10 added, 6 resized) |
 | revision: flops touched (bound 40) | 0 | 0 |
 
+## Release 1.3, in progress
+
+Release 1.3 changes the accepted-span rule after the RTL freeze, as a
+functional ECO of the closed layout, and is not yet released: no tag
+`v1.3` exists, and the figures in this README are still those of release
+1.2 (run 021). Release 1.2's rule judges a cell on its block's lag grid,
+so an arrival near a block boundary can be reported by two consecutive
+blocks or by neither. The refined rule judges the last cells of a row on
+their refined lag, `(256 k + D* - 192) S < 2^31`, with a margin of 1/4 lag,
+and flags every report that the next or the previous block may repeat
+(specification, sections 3.9.1 and 3.9.2; interface, section 5.2). The
+frozen design keeps release 1.2's rule; the two fixed levels apply the new
+one:
+
+| Level | Made from | Span rule |
+|---|---|---|
+| `kohat_acq` | the frozen RTL, by the whole flow | grid (release 1.2) |
+| `kohat_acq_eco` | `kohat_acq`, by the I/O revision's script | grid |
+| `kohat_acq_fix` | `kohat_acq`'s final database, by the ECO stage | refined |
+| `kohat_acq_fix_eco` | `kohat_acq_fix`, by the I/O revision's script | refined |
+
+What has landed, with what was run on it:
+
+- The model defines both rules bit for bit (`model/kohat_model.py`,
+  `RULE`). Its sweep (`model/span_sweep.py`, about 2.5 min on four
+  processes) moves a clean and a saturated arrival across the boundary at
+  every hypothesis of three scale sets in steps of 1/16 lag: the grid rule
+  loses 7 clean and 7 saturated arrivals, the refined rule none, and every
+  one of its 665 double reports is flagged in both blocks; the
+  interpolation's worst error is 0.213 lag against the margin of 0.25.
+- The RTL change is a patch, `eco/kohat_acq_fix.patch`, which `make
+  fix-src` applies to a copy of the sources in `build/fix/src`: the new
+  module `span_rule`, its cut into the peak engine, the identification
+  word 0x4B410101, the scale bound 0x8123 (also the reset value), the
+  model's switch, the testbench and the cases. A band candidate takes the
+  engine's own divider while the window is held, and the scan then goes
+  on at the next row. On the copy the testbench passes all twelve runs
+  (block_cycles 91,085 against 91,071), coverage is 99.18% of lines and
+  98.42% of branches, and the mutants group catches 30 of 30 and 18 of 20
+  in control logic. The new case `span_refined` fails on release 1.2's RTL
+  (`make fix-failing-frozen`: two arrivals lost, flags and notice wrong)
+  and passes on the copy (`make fix-failing-fixed`).
+- The ECO stage splices `eco/span_patch.sv` and `eco/constant_patch.sv`,
+  each synthesized alone (495 and 8 cells), into the routed base by
+  register and net names (`make fix-splice`, `flow/scripts/fix_splice.py`):
+  559 cells touched against the bound of 800 (518 added, 17 removed, 24
+  resized). The peak engine's twelve one-hot state flops take the fresh
+  synthesis's next-state logic, with 40 of its nets found in the base by
+  function. On the spliced database the sign-off command's equiv check
+  finds all 6,437 registers equal to a fresh synthesis of the patched RTL,
+  and its rtl check passes, with 184 points resting on random runs as in
+  the base (`make fix-splice-check`, run 022).
+- Placement and routing of the new cells (`flow/scripts/fix_route.tcl`)
+  ran twice on the spliced database and did not yet end clean (section
+  Open items). The repair, finish, views and sign-off of the fixed levels,
+  and the release run, have not run.
+
 ## Targets and results
 
 The table gives each target of the specification against the figure
@@ -144,10 +201,8 @@ The I/O revision moves the 34 packet-out pins into the reserved slots at
 the west end of the north edge, with the revision's budgets (5.6 ns
 sample, 6.25 ns packet in, 6.8 ns packet out), on the frozen base of the
 same run (`flow/scripts/eco.tcl`). A pin move needs no RTL or test
-change, so the repository has no `eco/` patch, and the flow has no step
-that applies one: a patch would be applied with `git apply` to a copy of
-the checkout, and `make eco-views` run in that copy; that step is not
-written.
+change. The span rule of release 1.3 does, and its patch in `eco/` is
+applied by make to a copy of the sources (`make fix-src`).
 
 | Target | Revision's bar | Measured, I/O revision | Source |
 |---|---|---|---|
@@ -295,9 +350,27 @@ them:
   wire to its new pin. Run 020's first attempt at the revision moved the
   buffers to the new pins, and their nets did not route (4,305 violations
   in the fourth iteration).
-- At scales well above 1 an arrival within about half a lag of a block
-  boundary can be reported by two consecutive blocks
-  (`doc/design_review.rst`, case A).
+- Under the grid rule of `kohat_acq` and `kohat_acq_eco`, an arrival
+  near a block boundary can be reported by two consecutive blocks or by
+  neither (the model's sweep: 7 clean and 7 saturated arrivals lost over
+  three scale sets; `doc/design_review.rst`, case A and R23). The fixed
+  levels of release 1.3 apply the refined rule, which loses none in the
+  sweep; they are not yet built.
+- The fixed level's ECO stage is not finished: placing the 494 new cells
+  at the median of their nets' cells and routing the 944 changed nets
+  again left tens of router violations after thirty iterations, on a few
+  long nets in the crowded rows by the port registers and in the peak
+  engine's band (run 022).
+- Release 1.2's timing models carried the `scan_in`, `scan_out` and
+  `rst_n` arcs without the block's derates: compared on run 021's views,
+  `scan_out` was up to 366 ps optimistic at ss_100C_1v60, `scan_in` 241 ps
+  and `rst_n` 197 ps. The comparison now covers those ports in both modes
+  and `make views` pads them (integration notes, section 10.2); the views
+  of tag `v1.2` were not remade.
+- A second draw of mutants on the patched copy (`--seed 2`, not the
+  command's own draw) left survivors in `peak_engine` (lines 129, 255,
+  448, 616 and 625 of the copy) that no test was added for; by reading,
+  four change only a cycle count or registers overwritten before use.
 - Two mutants survive in control logic: the decoder's input skid buffer
   count without reset, which the four-cycle minimum reset drains, and a
   clock-gate enable term that only wastes power.
@@ -311,9 +384,9 @@ them:
   made from write_timing_model's model, which drops the 5% derates, by
   moving each port arc to the block's own derated timing where it was
   optimistic (Kohat-ACQ integration notes, section 10.2). They were
-  compared with the block only in sta, with the model in a wrapper;
-  the arcs of the scan ports and rst_n are neither compared nor moved,
-  and the models have not been used at a top level.
+  compared with the block only in sta, with the model in a wrapper,
+  and have not been used at a top level. `scan_en` and `test_mode` carry
+  no arc, and the maximum-delay bound of `rst_n` is not in the models.
 - The reason for tying the unused `clk1` high was simulated in ngspice
   on port 1's control logic (`control_logic_r`) taken alone from the
   kit's netlist of each macro (`make sram-port1-sim`). With `clk1` and
@@ -331,7 +404,8 @@ them:
 | `rtl/` | SystemVerilog RTL, one module per file; top `kohat_acq.sv` |
 | `tb/` | the self-checking top-level testbench |
 | `tests/` | generated bench cases (`cases/`, by `gen_cases.py`), unit benches (`unit/`), bad inputs of the project's own checks (`checks/`) |
-| `model/` | the bit-exact Python reference model and its tests |
+| `model/` | the bit-exact Python reference model, its tests and the span rule's boundary sweep |
+| `eco/` | release 1.3's functional ECO: the RTL and test patch for the copy, and the spliced logic with its cut points |
 | `flow/` | constraints by mode, pin-order files, macro table, flow settings and one Tcl script per stage |
 | `scripts/` | the project's own checks: floorplan and scan targets, clock skew, scan shift and four-state simulations, SRAM port-1 simulation, hand-off views |
 | `signoff/` | sign-off configurations of both revisions, locked limits and open items (`pending`) |
@@ -358,4 +432,8 @@ kit with `sky130_fd_sc_hd` and the `sky130_sram_macros` under `$PDK_ROOT`.
 | `make clock-report` | skew and insertion delay at the three corners, with the last sign-off run's extraction |
 | `make sram-port1-sim` | ngspice run of port 1's control logic from both SRAM netlists with `clk1` and `csb1` tied high, which must keep `wl_en` and `s_en` low (about 15 s) |
 | `make npc-pairs` | the cell abutments that break npc.2, each of which the settings must hold off |
+| `make fix-src` | the copy of the sources with release 1.3's patch applied, its cases generated (`build/fix/src`) |
+| `make fix-test` | the copy's model tests, peak engine unit bench and testbench through the command, and the model's sweep (part of `make test`) |
+| `make fix-failing-frozen fix-failing-fixed` | the case `span_refined` on release 1.2's RTL, which must fail, and on the copy, which must pass |
+| `make fix-synth fix-patch-netlist fix-splice` | a fresh synthesis of the patched RTL, the spliced logic synthesized alone, and its splice into the routed base |
 | `make groute picture unit-map` | congestion probe and pictures of the placed database |
