@@ -59,20 +59,24 @@ unit:
 	$(MAKE) --no-print-directory -C tests/unit/control
 
 # ---------------------------------------------------------------- sign-off
-# From a clean checkout: every stage of the base revision to GDS and its
-# views; then the whole command on the base revision while the I/O revision
-# is built on it, and the whole command on that; then the project's own
-# checks on both routed designs, the checks of both revisions' views among
-# them. The verdicts are the last lines of the two
-# sign-off logs. Each run writes its figures to runs/signoff.csv (--record),
-# which is committed with the run's record.
-ECO_CONFIG := signoff/kohat_acq_eco.toml
+# From a clean checkout, three levels in one run: the base to GDS and its
+# views, the span fix spliced into its final database, and the fix's I/O
+# revision. The patched RTL is synthesized while the base is built, the
+# base's sign-off runs while the fix is built, and each level's own checks
+# run once its sign-off has given the extraction that they read. Each
+# sign-off run writes its figures to runs/signoff.csv (--record), which is
+# committed with the run's record. The I/O revision of the base
+# (kohat_acq_eco) is left out; make eco-views and signoff-eco build and
+# sign it off.
+ECO_CONFIG     := signoff/kohat_acq_eco.toml
+FIX_ECO_CONFIG := signoff/kohat_acq_fix_eco.toml
+SIGNOFF_LOGS   := $(BUILD)/logs/signoff.log $(FIX_BUILD)/logs/signoff.log $(FIX_BUILD)/logs/signoff_eco.log
 
-.PHONY: signoff-base signoff-eco signoff-checks
+.PHONY: signoff-base signoff-eco signoff-fix signoff-fix-eco signoff-checks checks-base checks-fix checks-fix-eco
 
 signoff:
-	$(MAKE) --no-print-directory view-files
-	$(MAKE) --no-print-directory -j2 signoff-base signoff-eco
+	$(MAKE) --no-print-directory -j4 fix-synth view-files
+	$(MAKE) --no-print-directory -j3 checks-base checks-fix checks-fix-eco
 	$(MAKE) --no-print-directory signoff-checks
 
 signoff-base: view-files
@@ -83,21 +87,43 @@ signoff-eco: eco-view-files
 	@mkdir -p $(BUILD)/logs
 	-signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --record 2>&1 | tee $(BUILD)/logs/signoff_eco.log
 
-# Every check runs, and the last line counts those that passed and failed.
-SIGNOFF_CHECKS := views eco-views clock-report clock-report-eco scan-shift-sim four-state-sim sram-port1-sim \
-                  test-backend-checks final-floorplan eco-floorplan
+signoff-fix: fix-views
+	@mkdir -p $(FIX_BUILD)/logs
+	-signoff run $(FIX_CONFIG) -j $(SIGNOFF_CORES) --record 2>&1 | tee $(FIX_BUILD)/logs/signoff.log
 
-signoff-checks:
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_CHECKS); do \
+signoff-fix-eco: fix-eco-views
+	@mkdir -p $(FIX_BUILD)/logs
+	-signoff run $(FIX_ECO_CONFIG) -j $(SIGNOFF_CORES) --record 2>&1 | tee $(FIX_BUILD)/logs/signoff_eco.log
+
+# own_checks,NAME,STEPS: every step runs, its log counts those that
+# failed, and the target fails on any failure.
+define own_checks
+	@mkdir -p $(BUILD)/logs
+	@failed=0; \
+	for step in $(2); do \
 	  echo "==== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); \
-	  else failed=$$((failed+1)); echo "==== $$step FAILED"; fi; \
-	done; \
-	echo "own checks: $$passed passed, $$failed failed"; \
-	tail -1 $(BUILD)/logs/signoff.log; tail -1 $(BUILD)/logs/signoff_eco.log; \
-	test $$failed -eq 0 && tail -1 $(BUILD)/logs/signoff.log | grep -q "SIGNOFF PASS" \
-	  && tail -1 $(BUILD)/logs/signoff_eco.log | grep -q "SIGNOFF PASS"
+	  $(MAKE) --no-print-directory $$step || { failed=$$((failed+1)); echo "==== $$step FAILED"; }; \
+	done > $(BUILD)/logs/checks_$(1).log 2>&1; \
+	echo "own checks of $(1): $$failed failed" >> $(BUILD)/logs/checks_$(1).log; \
+	tail -1 $(BUILD)/logs/checks_$(1).log; test $$failed -eq 0
+endef
+
+checks-base: signoff-base
+	$(call own_checks,base,views clock-report scan-shift-sim four-state-sim sram-port1-sim test-backend-checks final-floorplan)
+
+checks-fix: signoff-fix
+	$(call own_checks,fix,fix-failing-frozen fix-failing-fixed fix-views-check fix-clock-report \
+	  fix-scan-shift-sim fix-four-state-sim fix-floorplan)
+
+checks-fix-eco: signoff-fix-eco
+	$(call own_checks,fix_eco,fix-eco-views-check fix-eco-clock-report fix-eco-floorplan)
+
+# The own checks' counts and the verdicts of the three levels.
+signoff-checks:
+	@tail -q -n 1 $(BUILD)/logs/checks_base.log $(BUILD)/logs/checks_fix.log $(BUILD)/logs/checks_fix_eco.log
+	@tail -q -n 1 $(SIGNOFF_LOGS)
+	@! grep -q "FAILED$$" $(BUILD)/logs/checks_base.log $(BUILD)/logs/checks_fix.log $(BUILD)/logs/checks_fix_eco.log
+	@for log in $(SIGNOFF_LOGS); do tail -1 $$log | grep -q "SIGNOFF PASS" || exit 1; done
 
 .PHONY: clock-report-eco final-floorplan eco-floorplan
 clock-report-eco:

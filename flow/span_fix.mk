@@ -132,3 +132,64 @@ FIX_SPLICE_CHECK := build/fix/signoff_splice
 
 fix-splice-check: $(FIX_SPLICED).odb $(FIX_BUILD)/1_synth.v $(FIX_SRC)/design.json
 	signoff run $(FIX_CONFIG) -j $(SIGNOFF_CORES) --only equiv,rtl -D layout=$(FIX_SPLICED) --out $(FIX_SPLICE_CHECK)
+
+# ---------------------------------------------------------------- placement and route
+# The new cells are placed with every other cell held, and the nets whose
+# pins changed against the base are routed again. The result stands in
+# the fixed level's build folder as its routed checkpoint, from which the
+# base's own repair, finish and view rules build the rest.
+SOURCES_fix_route := $(SCRIPTS)/fix_route.tcl $(SCRIPTS)/fix_signatures.tcl $(SCRIPTS)/route_eco.tcl $(COMMON) flow/config.mk
+
+.PHONY: fix-route fix-views fix-eco-views
+
+fix-route: $(FIX_BUILD)/10_route.odb
+
+$(FIX_BUILD)/10_route.odb: $(FIX_SPLICED).odb $(call stamp,fix_route)
+	@mkdir -p $(FIX_BUILD)/logs
+	BUILD=$(FIX_BUILD) FIX_START=$(FINAL) FIX_SIGNATURES=$(FIX_BUILD)/base.signatures \
+	  $(OPENROAD) $(SCRIPTS)/fix_signatures.tcl > $(FIX_BUILD)/logs/fix_signatures.log 2>&1 \
+	  || (tail -20 $(FIX_BUILD)/logs/fix_signatures.log; false)
+	BUILD=$(FIX_BUILD) FIX_FROM=1_spliced FIX_TO=10_route FIX_SIGNATURES=$(FIX_BUILD)/base.signatures \
+	  $(OPENROAD) $(SCRIPTS)/fix_route.tcl > $(FIX_BUILD)/logs/fix_route.log 2>&1 \
+	  || (tail -20 $(FIX_BUILD)/logs/fix_route.log; false)
+	cp $(FIX_SPLICED).scan_chains.txt $(FIX_BUILD)/scan_chains.txt
+
+# Make in the fixed level's folder, which takes its routed checkpoint (or,
+# for the I/O revision, its final database) as given.
+FIX_MAKE = $(MAKE) --no-print-directory BUILD=$(FIX_BUILD) FIX_CLOCK_PIN=0 \
+             FINISH_BASE_CELLS=$(FIX_BUILD)/base_cells.txt -o $(FIX_BUILD)/10_route.odb
+
+fix-views: $(FIX_BUILD)/10_route.odb
+	$(FIX_MAKE) view-files
+
+fix-eco-views: fix-views
+	$(FIX_MAKE) -o $(FIX_BUILD)/final/$(DESIGN).odb eco-view-files
+
+# ---------------------------------------------------------------- own checks of the fixed levels
+.PHONY: fix-views-check fix-clock-report fix-scan-shift-sim fix-four-state-sim fix-floorplan \
+        fix-eco-views-check fix-eco-clock-report fix-eco-floorplan
+
+fix-views-check:
+	$(FIX_MAKE) views
+
+fix-clock-report:
+	$(FIX_MAKE) clock-report CLOCK_SPEFS=build/signoff/$(DESIGN)_fix/parasitics
+
+fix-scan-shift-sim:
+	$(FIX_MAKE) scan-shift-sim
+
+fix-four-state-sim:
+	DESIGN_JSON=$(FIX_SRC)/design.json scripts/four_state_sim.sh $(FIX_BUILD)/four_state_sim
+
+fix-floorplan:
+	$(FIX_MAKE) final-floorplan
+
+fix-eco-views-check:
+	$(FIX_MAKE) -o $(FIX_BUILD)/final/$(DESIGN).odb eco-views
+
+fix-eco-clock-report:
+	$(FIX_MAKE) -o $(FIX_BUILD)/final/$(DESIGN).odb clock-report CLOCK_ODB=$(FIX_BUILD)/eco/$(DESIGN).odb \
+	  CLOCK_REPORT=$(FIX_BUILD)/reports/clock_eco.rpt CLOCK_SPEFS=build/signoff/$(DESIGN)_fix_eco/parasitics
+
+fix-eco-floorplan:
+	$(FIX_MAKE) -o $(FIX_BUILD)/final/$(DESIGN).odb eco-floorplan
