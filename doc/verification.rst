@@ -279,3 +279,44 @@ core each, of which about 10 s per macro went to reading the models and
 the netlist before the analysis. Other corners, a supply ramp
 from 0 V, the wordline drivers and the array that ``wl_en`` and ``s_en``
 drive were not simulated.
+
+
+5. The refined span rule
+========================
+
+The refined span rule of the fixed levels is verified on a copy of the
+sources to which ``make fix-src`` applies ``eco/kohat_acq_fix.patch``. The
+copy's model selects the refined rule, its cases are generated from it,
+and its testbench expects the identification word 0x4B410101, the scale
+bound and reset value 0x8123, and the repeat flags of every report. The
+checks and their results, run in this order when the patch was written
+(run 022), are given in the next table.
+
+============================  =====================================================  ==============
+Check                         What it holds                                          Result
+============================  =====================================================  ==============
+``model/span_sweep.py``       no arrival lost and every double report flagged, at    pass; the grid
+                              every hypothesis of three scale sets, clean and        rule loses 7
+                              saturated, in steps of 1/16 lag                        and 7
+``model/test_model.py``       the rule's arithmetic, D*, the flags and the bounds    29 passed
+peak unit bench (copy)        the patched peak engine against the model on           79 of 79 cases
+                              directed and random planes, legal scales only
+``span_refined`` on           two arrivals that the grid rule loses, two double      fails (the
+release 1.2's RTL             reports and the plateau at 0x9D2F                      intended
+                                                                                     result)
+``span_refined`` on the copy  the same case on the patched RTL                       pass
+bench (copy, twelve runs)     the whole testbench through the command                pass, 28.5 s
+coverage (copy)               lines and branches                                     99.18%, 98.42%
+mutants (copy)                the command's draw                                     30 of 30; 18
+                                                                                     of 20
+equiv, rtl (spliced base)     the command's checks on the spliced database           pass
+============================  =====================================================  ==============
+
+Each new check of the copy's testbench was seen to fail on a bad input:
+the identification word, the reset value and the refused write on
+release 1.2's RTL, the refused write on an RTL copy whose bound was
+0x8122, and the flags on release 1.2's RTL (``span_refined``). The
+sweep's bad input is the grid rule (``--rule grid``), which it fails
+with arrivals lost, and ``model/test_span_sweep.py`` runs it. A second
+draw of mutants (``--seed 2``), not the command's own, left five
+survivors in the peak engine for which no test was added.

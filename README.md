@@ -428,7 +428,8 @@ kit with `sky130_fd_sc_hd` and the `sky130_sram_macros` under `$PDK_ROOT`.
 | `make place` | RTL to the placed database |
 | `make views` | the base revision from RTL through scan stitching, clock tree, routing, the repair stage and fill to the GDS, and its hand-off views, checked: GDS, LEF, netlists with and without supply pins, SDC of both modes, a max and a min Liberty model and SPEF at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (each model compared with the block's own timing, at most 5 ps optimistic), pin order |
 | `make eco-views` | the I/O revision on the base revision's final database, and its views, checked, with the list of cells that it touched |
-| `make signoff` | everything from a clean checkout: both revisions and their views, `signoff run` on each (with `--record`), then the project's own checks on both routed designs |
+| `make signoff` | everything from a clean checkout: `kohat_acq`, `kohat_acq_fix` and `kohat_acq_fix_eco` with their views, `signoff run` on each (with `--record`), and each level's own checks after its sign-off; not yet run end to end, since the fix's route does not end clean (run 022). Release 1.2's run, with `kohat_acq_eco` in place of the fixed levels, was run 021 at tag `v1.2` |
+| `make eco-views signoff-eco` | `kohat_acq_eco`, the I/O revision of the base, and its sign-off, outside the release run |
 | `make clock-report` | skew and insertion delay at the three corners, with the last sign-off run's extraction |
 | `make sram-port1-sim` | ngspice run of port 1's control logic from both SRAM netlists with `clk1` and `csb1` tied high, which must keep `wl_en` and `s_en` low (about 15 s) |
 | `make npc-pairs` | the cell abutments that break npc.2, each of which the settings must hold off |
