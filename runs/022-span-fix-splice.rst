@@ -96,8 +96,11 @@ b         median, and a cell that drives a register's     944     40 after 30 it
           data pin on that register                               ``even_position[23]``; stopped
 c         b, with the base's global-route layer           989     38, all on ``even_position[23]``; stopped
           adjustments
-d         c, then the global placer on the new cells      989     see below
-          with every old cell fixed
+d         c, then the global placer on the new cells      989     stopped in its third iteration (2,206
+          with every old cell fixed                               violations) on DRT-1231, a pin without
+                                                                  an access point
+e         d, with a site of padding on either side of     989     running when this record was written
+          each new cell, and a retry after DRT-1231
 ========  ==============================================  ======  ==========================================
 
 In attempts a to c the remaining violations lie on two or three long
@@ -119,7 +122,17 @@ crossed the work0 macro:
 
 The global placer, run on the 518 new cells from the median starts with
 every old cell fixed, took the design's half-perimeter wire from 2,872,607
-um (attempt b, legalized) to 2,823,215 um.
+um (attempt b, legalized) to 2,823,215 um. Its route stopped on a pin of
+an old flop beside a new cell:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin result_overrun$_DFFE_PN0P_/RESET_B does not have access point
+
+Attempt e pads every new cell by a site on either side before it is
+legalized (2,823,475 um of wire after legalization) and, should the
+route stop on DRT-1231 again, takes the wires off that pin's nets and
+routes again, up to three times.
 
 Not done
 ========

@@ -111,7 +111,11 @@ global_placement -skip_initial_place -density $::env(PLACE_DENSITY) -skip_io
 foreach inst $anchored {
   $inst setPlacementStatus PLACED
 }
+# A site on either side of each new cell keeps the pins of its old
+# neighbours reachable: in run 022 a new cell beside result_overrun's flop
+# left its RESET_B pin without an access point (DRT-1231).
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+set_placement_padding -instances [lmap inst $new {string map {\\ ""} [$inst getName]}] -left 1 -right 1
 detailed_placement -max_displacement {600 200}
 foreach inst $held {
   $inst setPlacementStatus PLACED
@@ -146,5 +150,24 @@ foreach net [$block getNets] {
   }
 }
 
-reroute_changed $before fix_route
+# A pin that the detailed route finds without an access point stops it
+# (DRT-1231). Its net loses its wires as well, and the route runs again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {reroute_changed $before fix_route} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} break
+  if {$attempt == 3 || ![regexp {Pin (\S+)/\S+ does not have access point} $text -> pin_inst]} {
+    error $message
+  }
+  set inst [$block findInst $pin_inst]
+  puts "route $attempt stopped on DRT-1231 at $pin_inst; its nets lose their wires"
+  global_route -start_incremental
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 write_db $build/$::env(FIX_TO).odb
