@@ -129,6 +129,12 @@ an old flop beside a new cell:
 
    [ERROR DRT-1231] Pin result_overrun$_DFFE_PN0P_/RESET_B does not have access point
 
+The placement of attempt e is shown below: the new cells (magenta) stand
+in the south band's west part, beside the peak engine's registers
+(green).
+
+.. image:: 022-span-fix-placement.png
+
 Attempt e pads every new cell by a site on either side before it is
 legalized (2,823,475 um of wire after legalization) and, should the
 route stop on DRT-1231 again, takes the wires off that pin's nets and
