@@ -99,8 +99,9 @@ c         b, with the base's global-route layer           989     38, all on ``e
 d         c, then the global placer on the new cells      989     stopped in its third iteration (2,206
           with every old cell fixed                               violations) on DRT-1231, a pin without
                                                                   an access point
-e         d, with a site of padding on either side of     989     running when this record was written
-          each new cell, and a retry after DRT-1231
+e         d, with a site of padding on either side of     989     stopped on the same pin after its second
+          each new cell, and a retry after DRT-1231               iteration (2,260 violations); its retry
+                                                                  was running when this record was written
 ========  ==============================================  ======  ==========================================
 
 In attempts a to c the remaining violations lie on two or three long
@@ -138,7 +139,9 @@ in the south band's west part, beside the peak engine's registers
 Attempt e pads every new cell by a site on either side before it is
 legalized (2,823,475 um of wire after legalization) and, should the
 route stop on DRT-1231 again, takes the wires off that pin's nets and
-routes again, up to three times.
+routes again, up to three times. It stopped on the same pin, so padding
+is not the cause: the pin is a reset pin of a register near the new
+flops, whose reset net the splice extended to them.
 
 Not done
 ========
