@@ -139,9 +139,10 @@ in the south band's west part, beside the peak engine's registers
 Attempt e pads every new cell by a site on either side before it is
 legalized (2,823,475 um of wire after legalization) and, should the
 route stop on DRT-1231 again, takes the wires off that pin's nets and
-routes again, up to three times. It stopped on the same pin, so padding
-is not the cause: the pin is a reset pin of a register near the new
-flops, whose reset net the splice extended to them.
+routes again, up to three times. It stopped on the same pin, so the padding
+did not help. The register stands at (824.8, 818.7) um, by the new cells,
+and its reset net (net15652) gained no new cell; the cause was not found
+in this run.
 
 Not done
 ========
