@@ -163,8 +163,8 @@ What has landed, with what was run on it:
   and its rtl check passes, with 184 points resting on random runs as in
   the base (`make fix-splice-check`, run 022).
 - Placement and routing of the new cells (`flow/scripts/fix_route.tcl`)
-  ran twice on the spliced database and did not yet end clean (section
-  Open items). The repair, finish, views and sign-off of the fixed levels,
+  ran five times on the spliced database (run 022) and did not yet end
+  clean (section Open items). The repair, finish, views and sign-off of the fixed levels,
   and the release run, have not run.
 
 ## Targets and results
@@ -356,11 +356,14 @@ them:
   three scale sets; `doc/design_review.rst`, case A and R23). The fixed
   levels of release 1.3 apply the refined rule, which loses none in the
   sweep; they are not yet built.
-- The fixed level's ECO stage is not finished: placing the 494 new cells
-  at the median of their nets' cells and routing the 944 changed nets
-  again left tens of router violations after thirty iterations, on a few
-  long nets in the crowded rows by the port registers and in the peak
-  engine's band (run 022).
+- The fixed level's ECO stage is not finished (run 022). Placing the 518
+  new cells at the median of their nets' cells and routing the 989 changed
+  nets again left about 40 router violations after thirty iterations, all
+  on one long net (`even_position[23]`) that crossed the work0 macro. With
+  the global placer on the new cells the design's wire fell by about
+  49,000 um, but the route then stopped twice on a pin without an access
+  point (DRT-1231, `result_overrun`'s reset pin, on a net that the splice
+  did not change), with and without padding by the new cells.
 - Release 1.2's timing models carried the `scan_in`, `scan_out` and
   `rst_n` arcs without the block's derates: compared on run 021's views,
   `scan_out` was up to 366 ps optimistic at ss_100C_1v60, `scan_in` 241 ps
