@@ -41,8 +41,10 @@ module packet_encoder
 );
 
   // Read data buffer. A read is issued only while the buffer has room for it
-  // and for every read still in flight on the load bus.
-  localparam int BUFFER_DEPTH = 4;
+  // and for every read still in flight on the load bus. The read round trip
+  // is 12 cycles from issue to pop, so 16 words keep one word leaving every
+  // cycle with slack for reads held off by stream writes.
+  localparam int BUFFER_DEPTH = 16;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -73,11 +75,12 @@ module packet_encoder
   logic [9:0]  reads_left;
   logic [8:0]  read_row;
   logic [8:0]  words_left;
-  logic [2:0]  credits_used;
+  logic [4:0]  credits_used;
   logic [31:0] buffer [BUFFER_DEPTH];
-  logic [1:0]  buffer_write_pointer;
-  logic [1:0]  buffer_read_pointer;
-  logic [2:0]  buffer_count;
+  logic [3:0]  buffer_write_pointer;
+  logic [3:0]  buffer_read_pointer;
+  logic [4:0]  buffer_count;
+  logic        buffer_ready;
 
   logic        take;
   logic        advance;
@@ -147,11 +150,12 @@ module packet_encoder
       MEM_DATA: begin
         next_last = 1'b0;
         if (word_index == 10'd0) begin
-          next_data = header_word(OP_MEM_DATA, response_mem, 8'h00);
+          next_valid = buffer_ready;
+          next_data  = header_word(OP_MEM_DATA, response_mem, 8'h00);
         end else if (word_index == 10'd1) begin
           next_data = response_word;
         end else begin
-          next_valid = (buffer_count != 3'd0);
+          next_valid = (buffer_count != 5'd0);
           next_data  = buffer[buffer_read_pointer];
           next_last  = (words_left == 9'd0);
         end
@@ -243,7 +247,12 @@ module packet_encoder
   end
 
   // ------------------------------------------------------------ memory reads
-  assign rd_valid   = mem_rsp_busy && (reads_left != 10'd0) && (credits_used != 3'(BUFFER_DEPTH));
+  // The header waits until the first word is buffered and either every read
+  // is issued or the credits are spent, so that the words then follow it
+  // without a gap while pkt_out_ready is high.
+  assign buffer_ready = (buffer_count != 5'd0) && ((reads_left == 10'd0) || (credits_used == 5'(BUFFER_DEPTH)));
+
+  assign rd_valid   = mem_rsp_busy && (reads_left != 10'd0) && (credits_used != 5'(BUFFER_DEPTH));
   assign rd_mem     = response_mem;
   assign rd_row     = read_row;
   assign read_issue = rd_valid && rd_ready;
@@ -251,10 +260,10 @@ module packet_encoder
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reads_left           <= 10'd0;
-      credits_used         <= 3'd0;
-      buffer_write_pointer <= 2'd0;
-      buffer_read_pointer  <= 2'd0;
-      buffer_count         <= 3'd0;
+      credits_used         <= 5'd0;
+      buffer_write_pointer <= 4'd0;
+      buffer_read_pointer  <= 4'd0;
+      buffer_count         <= 5'd0;
     end else begin
       if (mem_rsp_valid && mem_rsp_ready) begin
         reads_left <= {1'b0, mem_rsp_arg[24:16]} + 10'd1;
@@ -263,24 +272,24 @@ module packet_encoder
       end
 
       if (read_issue && !buffer_pop) begin
-        credits_used <= credits_used + 3'd1;
+        credits_used <= credits_used + 5'd1;
       end else if (buffer_pop && !read_issue) begin
-        credits_used <= credits_used - 3'd1;
+        credits_used <= credits_used - 5'd1;
       end
 
       if (rdata_valid) begin
-        buffer_write_pointer <= buffer_write_pointer + 2'd1;
+        buffer_write_pointer <= buffer_write_pointer + 4'd1;
       end
       if (buffer_pop) begin
-        buffer_read_pointer <= buffer_read_pointer + 2'd1;
+        buffer_read_pointer <= buffer_read_pointer + 4'd1;
       end
       if (rdata_valid && !buffer_pop) begin
-        buffer_count <= buffer_count + 3'd1;
+        buffer_count <= buffer_count + 5'd1;
       end else if (buffer_pop && !rdata_valid) begin
-        buffer_count <= buffer_count - 3'd1;
+        buffer_count <= buffer_count - 5'd1;
       end
 
-      assert (!(rdata_valid && (buffer_count == 3'(BUFFER_DEPTH))));
+      assert (!(rdata_valid && (buffer_count == 5'(BUFFER_DEPTH))));
       assert (!(reg_rsp_valid && mem_rsp_valid));
     end
   end
