@@ -59,24 +59,23 @@ unit:
 	$(MAKE) --no-print-directory -C tests/unit/control
 
 # ---------------------------------------------------------------- sign-off
-# From a clean checkout, three levels in one run: the base to GDS and its
-# views, the span fix spliced into its final database, and the fix's I/O
-# revision. The patched RTL is synthesized while the base is built, the
-# base's sign-off runs while the fix is built, and each level's own checks
-# run once its sign-off has given the extraction that they read. Each
-# sign-off run writes its figures to runs/signoff.csv (--record), which is
-# committed with the run's record. The I/O revision of the base
-# (kohat_acq_eco) is left out; make eco-views and signoff-eco build and
-# sign it off.
+# From a clean checkout, both delivered levels in one run: the base to GDS
+# and its views, then the base's sign-off while the I/O revision is built
+# on it, and the revision's sign-off. Each level's own checks run once its
+# sign-off has given the extraction that they read. Each sign-off run
+# writes its figures to runs/signoff.csv (--record), which is committed
+# with the run's record. The span fix's levels (kohat_acq_fix and
+# kohat_acq_fix_eco) are built and signed off by their own targets.
 ECO_CONFIG     := signoff/kohat_acq_eco.toml
 FIX_ECO_CONFIG := signoff/kohat_acq_fix_eco.toml
-SIGNOFF_LOGS   := $(BUILD)/logs/signoff.log $(FIX_BUILD)/logs/signoff.log $(FIX_BUILD)/logs/signoff_eco.log
+SIGNOFF_LOGS   := $(BUILD)/logs/signoff.log $(BUILD)/logs/signoff_eco.log
+CHECK_LOGS     := $(BUILD)/logs/checks_base.log $(BUILD)/logs/checks_eco.log
 
-.PHONY: signoff-base signoff-eco signoff-fix signoff-fix-eco signoff-checks checks-base checks-fix checks-fix-eco
+.PHONY: signoff-base signoff-eco signoff-fix signoff-fix-eco signoff-checks checks-base checks-eco checks-fix checks-fix-eco
 
 signoff:
-	$(MAKE) --no-print-directory -j4 fix-synth view-files
-	$(MAKE) --no-print-directory -j3 checks-base checks-fix checks-fix-eco
+	$(MAKE) --no-print-directory view-files
+	$(MAKE) --no-print-directory -j2 checks-base checks-eco
 	$(MAKE) --no-print-directory signoff-checks
 
 signoff-base: view-files
@@ -109,7 +108,11 @@ define own_checks
 endef
 
 checks-base: signoff-base
-	$(call own_checks,base,views clock-report scan-shift-sim four-state-sim sram-port1-sim test-backend-checks final-floorplan)
+	$(call own_checks,base,views clock-report scan-shift-sim four-state-sim sram-port1-sim test-backend-checks \
+	  final-floorplan reset-assert)
+
+checks-eco: signoff-eco
+	$(call own_checks,eco,eco-views clock-report-eco eco-floorplan reset-assert-eco)
 
 checks-fix: signoff-fix
 	$(call own_checks,fix,fix-failing-frozen fix-failing-fixed fix-views-check fix-clock-report \
@@ -118,11 +121,11 @@ checks-fix: signoff-fix
 checks-fix-eco: signoff-fix-eco
 	$(call own_checks,fix_eco,fix-eco-views-check fix-eco-clock-report fix-eco-floorplan)
 
-# The own checks' counts and the verdicts of the three levels.
+# The own checks' counts and the verdicts of both levels.
 signoff-checks:
-	@tail -q -n 1 $(BUILD)/logs/checks_base.log $(BUILD)/logs/checks_fix.log $(BUILD)/logs/checks_fix_eco.log
+	@tail -q -n 1 $(CHECK_LOGS)
 	@tail -q -n 1 $(SIGNOFF_LOGS)
-	@! grep -q "FAILED$$" $(BUILD)/logs/checks_base.log $(BUILD)/logs/checks_fix.log $(BUILD)/logs/checks_fix_eco.log
+	@! grep -q "FAILED$$" $(CHECK_LOGS)
 	@for log in $(SIGNOFF_LOGS); do tail -1 $$log | grep -q "SIGNOFF PASS" || exit 1; done
 
 .PHONY: clock-report-eco final-floorplan eco-floorplan
