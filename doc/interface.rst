@@ -73,6 +73,9 @@ While the block is in reset, ``sample_ready``, ``pkt_in_ready`` and
 reset returns every register to the value given in section 6 and halts the
 engine. Memory contents are kept. A memory write burst that is cut by the
 reset keeps the words written before the reset and writes no further word.
+A MEM_WRITE word that the link took at the rising edge at which the block
+enters reset, or at one of the five rising edges before it, can be lost;
+every word taken earlier is written.
 
 A reset of the block alone can leave either link in mid-packet. The block
 therefore treats the packet-in link as unaligned after every reset (section
@@ -192,9 +195,10 @@ Code  Name        Cause                                      Detail word
                   the end of the memory
 ====  ==========  =========================================  ==================
 
-A refused MEM_WRITE is still taken whole, so that the link stays aligned:
-its data words are read and dropped. A refused packet changes no register
-and no memory word.
+A packet that breaks more than one rule is refused with the first of
+BAD_INDEX, BUSY, BAD_VALUE and BAD_RANGE that applies. A refused MEM_WRITE
+is still taken whole, so that the link stays aligned: its data words are
+read and dropped. A refused packet changes no register and no memory word.
 
 4.5 Memories
 ------------
@@ -315,7 +319,8 @@ not in the table is refused with BAD_INDEX.
 Index  Name           Kind  Reset        Content
 =====  =============  ====  ===========  =======================================
 0x00   CONTROL        W     0x00000000   [0] run
-0x01   STATUS         R     0x00000001   [0] halted, [1] run, [2] aligned
+0x01   STATUS         R     0x00000001   [0] halted, [1] run (CONTROL[0]),
+                                         [2] aligned
 0x02   BLOCKS         R     0x00000000   complete blocks since reset
 0x03   OVERRUNS       R     0x00000000   skipped blocks since reset
 0x04   THRESHOLD      C     0x00000400   [15:0] multiple of the mean, 8.8
@@ -326,7 +331,9 @@ Index  Name           Kind  Reset        Content
 0x1B   SCALE11        C     section 5.2  [15:0] scale of hypothesis 11, 1.15
 =====  =============  ====  ===========  =======================================
 
-Register bits that the table does not name read as 0. A scale must lie
+Register bits that the table does not name read as 0. Bits of a written
+word that the table does not name are ignored, so a scale is judged on
+[15:0] alone. A scale must lie
 between the lower bound of section 5.2 and 0xBE60 (1.48730) inclusive. A
 write outside that range is refused with BAD_VALUE. The upper bound keeps
 the resampler's window, ``floor(511 s) + 8`` samples, within three blocks
@@ -343,7 +350,8 @@ complete block that it has not processed, if there is one, or else waits
 for the next block to complete. Every block that completes after the
 engine's first block and is never processed counts as an overrun
 (OVERRUNS, result flag). Blocks that complete while the engine is halted or
-waits for its first three blocks are not overruns. When the run bit
+waits for its first three blocks, or that are left unprocessed when the
+engine halts, are not overruns. When the run bit
 is 0 at the end of a block, the engine halts instead of starting another.
 When the run bit is cleared while the engine waits for a block, it halts
 at once.
@@ -413,5 +421,5 @@ Reset in mid-packet on packet-in         The rest of the packet is discarded and
 Reset in mid-packet on packet-out        The packet is cut; a resync run and the
                                          reset notice follow.
 Block completes while the engine is      Counted as an overrun if the engine
-busy                                     later takes a newer block.
+busy                                     takes a newer block before it halts.
 =======================================  ========================================

@@ -7,7 +7,7 @@ Kohat-ACQ acquisition engine specification
 
 Kohat-ACQ finds the arrival time and Doppler scale of a preamble in a
 stream of complex samples. It is one flat block, ``kohat_acq``, built in
-sky130hd with ten OpenRAM SRAM macros and about 37,000 standard cells. All
+sky130hd from standard cells and ten OpenRAM SRAM macros. All
 logic runs from one core clock ``clk`` at 80 MHz (12.5 ns). Samples arrive
 at 200 kS/s, so a block of 256 samples completes every 102,400 cycles.
 
@@ -33,7 +33,8 @@ Block                           256 samples, 102,400 cycles
 Scale hypotheses                12
 Lags scanned per hypothesis     1 to 254
 SRAM macros                     10 (6 of 512x32, 4 of 256x32)
-Standard cells                  about 45,000 (44,902 synthesized)
+Standard cells                  about 48,000 (47,899 synthesized
+                                in run 021)
 Core                            2,672.6 x 1,729.9 um
 Scan chains                     8
 ==============================  ===================================
@@ -255,14 +256,20 @@ Bit   Flag   Set when                              Meaning
                                                    reported the arrival
 ====  =====  ====================================  ==================================
 
-An arrival reported by two consecutive blocks carries the upper flag in
-the first report and the lower flag in the second, so the host merges a
-flagged pair on one hypothesis. A flag on an arrival that only one block
-reports is harmless. The flags do not depend on the delay offset, so an
-error of the interpolation cannot clear them. A saturated cell is accepted
-up to 1.25 lags past 256/s, where block N + 1 can find the same plateau
-first at its lag 2, and the lower flag therefore includes that case. The
-model's boundary sweep finds every double report flagged in both blocks.
+A peak that blocks N and N + 1 both report on one hypothesis carries the
+upper flag in N and the lower flag in N + 1, so the host merges a flagged
+pair on one hypothesis. Reports of one arrival on different hypotheses
+are separate local maxima, as within a block, and the flags do not pair
+them. A flag on an arrival that only one block reports is harmless. The
+flags do not depend on the delay offset, so an error of the interpolation
+cannot clear them. A saturated cell is accepted up to 1.25 lags past
+256/s, where block N + 1 can find the same plateau first at its lag 2,
+and the lower flag therefore includes that case. The model's boundary
+sweep passes when no swept arrival is lost and, wherever blocks N and
+N + 1 both report an arrival, N's report carries the upper flag and
+N + 1's the lower flag, counting as the arrival's report any report
+within one lag of it (up to two lags below it when saturated) on its own
+hypothesis or a neighboring one.
 
 3.10 Interpolation
 ------------------
@@ -598,8 +605,8 @@ columns and 11% at two. The testbench prints ``FIGURE block_cycles N``
 from its sustained workload, measured from the last sample of a block to
 the first word of its result packet, and sign-off bounds that figure at
 102,400. The first synthesis counted 49,932 cells at four columns and
-44,902 at two, so ``RESAMPLER_COLUMNS`` is 2, the count nearest the planned
-total. The workload run then measures 91,071 cycles.
+44,902 at two, so ``RESAMPLER_COLUMNS`` is 2, the count nearest the plan's
+estimate of 37,000 cells. The workload run then measures 91,071 cycles.
 
 7.1 Window
 ----------
@@ -616,8 +623,9 @@ overwrites the copy of block N - 3 while block N is processed.
 -----------------
 
 Lag k of hypothesis h lies at input delay 256 (N - 2) + k s(h), while the
-window moves by 256 samples from one block to the next. Block N accepts a
-cell only if k s(h) < 257 (section 3.9), and lag 0 is never scanned, so
+window moves by 256 samples from one block to the next. In ``kohat_acq``
+and ``kohat_acq_eco`` block N accepts a cell only if k s(h) < 257 (the
+grid rule of section 3.9.1), and lag 0 is never scanned, so
 block N accepts exactly its cells between delays 256 (N - 2) + 1 and
 256 (N - 2) + 257. These intervals of consecutive blocks join without
 overlap, so each input delay belongs to exactly one block. The rule
@@ -626,7 +634,9 @@ lies at 257 or beyond, that is 255 s >= 257 or s >= 257/255. The lower
 scale bound 0x8101 is 257/255 rounded to 15 fraction bits and lies
 2^-15 below it, so at that one scale lag 255 falls 1/32,768 of a sample
 inside the interval. An arrival there is found at lag 1 of the next block,
-0.008 samples away. The upper bound keeps the window within three blocks
+0.008 samples away. The fixed levels ``kohat_acq_fix`` and
+``kohat_acq_fix_eco`` apply the refined rule of section 3.9.1 instead.
+The upper bound keeps the window within three blocks
 (section 7.1). No lags are carried from one block to the next, so a
 restart or an overrun cannot mix lags of different blocks.
 
@@ -636,8 +646,9 @@ restart or an overrun cannot mix lags of different blocks.
 The run and halt rules are given in the interface document, section 5.1.
 The engine starts three complete blocks after it leaves the halted state
 and then always takes the newest complete block that it has not
-processed. A complete block that is never processed is an overrun, which
-is counted and flagged in the next result packet.
+processed. A complete block that the engine passes over for a newer one is
+an overrun, which is counted and flagged in the next result packet. Blocks
+left unprocessed when the engine halts are not overruns.
 
 
 8. Floorplan
