@@ -33,6 +33,11 @@ reset on:
 - ``sample_ready``, ``pkt_in_ready`` and ``pkt_out_valid`` are low in
   reset and never unknown afterwards
 - ``sample_ready`` is never low for 400 cycles while a stream runs
+- after a MEM_DATA header, the next word is offered in every cycle in
+  which ``pkt_out_ready`` is high (interface, section 2.1). A ring0 or
+  ring1 packet during which the sample stream runs is exempt and its
+  gaps are only counted, because a stream write takes the ring bank's
+  port first (interface, sections 4.5 and 6).
 
 2. Runs
 =======
@@ -50,7 +55,10 @@ workload      Real-time stream of five blocks. Results of blocks 2 to 4 are   R1
               are read. Prints ``FIGURE block_cycles``, the largest number
               of cycles from the last sample of a block to the header of
               its result packet.
-memories      Reset values, writes and readback of every register, ignored
+memories      A 24-word burst to coef0 after the resync run, read back
+              with ``pkt_out_ready`` high: the 26 words of the MEM_DATA
+              packet must leave in consecutive cycles and match the burst.
+              Reset values, writes and readback of every register, ignored
               writes to read-only registers, BAD_INDEX, BAD_VALUE at both
               scale bounds. All ten memories written and read back whole,
               partial bursts at the first and last rows, BAD_RANGE on reads
@@ -132,12 +140,14 @@ that each of them would be reported if that one comparison were dropped.
 ======================
 
 The bench cannot tell which accepted words of a cut burst reached the
-memory, so it accepts any prefix of the words sent. It does not test the
-priority of the reset notice over other packets, the hold of the engine by
-an occupied result class, a reset during a result packet, or a run bit
-cleared while the engine waits for blocks, which the interface leaves
-open. Every reset that it applies holds ``rst_n`` low for the four cycles
-or more that the interface requires, so state that only a shorter reset
+memory, so it accepts any prefix of the words sent. Gaps inside a packet
+are checked for MEM_DATA packets only, and only in cycles in which
+``pkt_out_ready`` is high. The bench does not test the priority of the
+reset notice over other packets, the hold of the engine by an occupied
+result class, a reset during a result packet, or a run bit cleared while
+the engine waits for blocks, which the interface leaves open. Every reset
+that it applies holds ``rst_n`` low for the four cycles or more that the
+interface requires, so state that only a shorter reset
 would leave behind is not tested. The case files do not drive the transforms into saturation or the
 plane shift to its extremes. Unknown values are only seen by a four-state
 simulator, because Verilator has two states.

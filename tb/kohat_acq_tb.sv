@@ -190,6 +190,9 @@ module kohat_acq_tb;
   class packet;
     logic [31:0] word[$];
     longint      first_cycle;
+    longint      last_cycle;
+    int          gap_cycles;
+    bit          stream_seen;
   endclass
 
   // ==========================================================================
@@ -260,6 +263,7 @@ module kohat_acq_tb;
   int     notice_count = 0;
   longint notice_cycle = 0;
   longint rx_words = 0;
+  int     rx_exempt_gaps = 0;
   packet  reply_queue[$];
   packet  result_queue[$];
   packet  results[$];
@@ -295,9 +299,10 @@ module kohat_acq_tb;
     end
   endfunction
 
-  function automatic void finish_packet();
+  function automatic void finish_packet(input longint when);
     logic [3:0] opcode;
     opcode = rx_current.word[0][23:20];
+    rx_current.last_cycle = when;
     rx_in_packet = 1'b0;
     packet_order.push_back(opcode);
     case (opcode)
@@ -344,6 +349,7 @@ module kohat_acq_tb;
       end
       rx_current = new();
       rx_current.first_cycle = when;
+      rx_current.stream_seen = stream_running();
       rx_current.word.push_back(word);
       rx_in_packet = 1'b1;
       rx_resync_count = 0;
@@ -354,7 +360,24 @@ module kohat_acq_tb;
       if (word[31:25] != 7'd0 || word[15:9] != 7'd0) fail($sformatf("MEM_DATA argument %08h has reserved bits set", word));
       rx_length = int'(word[24:16]) + 3;
     end
-    if (rx_current.word.size() == rx_length) finish_packet();
+    if (rx_current.word.size() == rx_length) finish_packet(when);
+  endfunction
+
+  // Once its header has left, a MEM_DATA packet must offer a word in every
+  // cycle in which pkt_out_ready is high. A stream write takes a ring bank's
+  // port ahead of the read, so gaps in a ring0 or ring1 packet are allowed
+  // once the stream has run during that packet, and are only counted.
+  function automatic void check_mem_data_gap();
+    if (stream_running()) rx_current.stream_seen = 1'b1;
+    if (!pkt_out_ready || pkt_out_valid) return;
+    rx_current.gap_cycles++;
+    if (rx_current.word[0][19:16] <= 4'd1 && rx_current.stream_seen) begin
+      rx_exempt_gaps++;
+    end else if (rx_current.gap_cycles == 1) begin
+      fail($sformatf("MEM_DATA packet %08h %08h: pkt_out_valid low with pkt_out_ready high after word %0d",
+                     rx_current.word[0], rx_current.word.size() > 1 ? rx_current.word[1] : 32'h0,
+                     rx_current.word.size()));
+    end
   endfunction
 
   always @(negedge clk) begin
@@ -397,6 +420,7 @@ module kohat_acq_tb;
       rx_hold_pending = pkt_out_valid && !pkt_out_ready;
       rx_hold_data = pkt_out_data;
 
+      if (rx_in_packet && rx_current.word[0][23:20] == OP_MEM_DATA) check_mem_data_gap();
       if (pkt_out_valid && pkt_out_ready) monitor_word(pkt_out_data, cycle + 1);
     end
   end
@@ -601,6 +625,10 @@ module kohat_acq_tb;
       sample_ready_low = 0;
     end
   end
+
+  function automatic bit stream_running();
+    return sample_active && sample_index < sample_total;
+  endfunction
 
   task automatic start_stream(input int first, input int total, input int interval);
     sample_index = first;
@@ -814,6 +842,7 @@ module kohat_acq_tb;
     logic [31:0] data[$];
     watchdog_cycles = 200_000;
     send_resync(RESYNC_RUN);
+    read_back_to_back();
 
     // reset values
     reg_check(REG_CONTROL, 32'h0);
@@ -935,6 +964,36 @@ module kohat_acq_tb;
     test_ring_reads();
   endtask
 
+  // A 24-word coef0 burst read back with pkt_out_ready high in every cycle
+  // must leave its header, argument and data words in consecutive cycles.
+  // Rows 68 to 70 hold words shaped like a resync word and like headers.
+  task automatic read_back_to_back();
+    packet p;
+    int    wrong;
+    fill_memory(2, 60, 24, 6);
+    send(header(OP_MEM_READ, 4'd2, 8'd0));
+    send(mem_argument(60, 24));
+    get_reply(p);
+    if (p == null) return;
+    if (p.word[0] != header(OP_MEM_DATA, 4'd2, 8'd0) || p.word[1] != mem_argument(60, 24) || p.word.size() != 26) begin
+      fail($sformatf("coef0 read of 24 words at row 60 answered by %08h %08h, %0d words", p.word[0], p.word[1], p.word.size()));
+      return;
+    end
+    if (p.last_cycle - p.first_cycle != 25 || p.gap_cycles != 0)
+      fail($sformatf("coef0 read of 24 words: the 26 words left over %0d cycles, %0d without a word",
+                     p.last_cycle - p.first_cycle + 1, p.gap_cycles));
+    else
+      $display("coef0 read of 24 words left in 26 consecutive cycles");
+    wrong = 0;
+    for (int i = 0; i < 24; i++) begin
+      if (p.word[2 + i] !== shadow[2][60 + i]) begin
+        if (wrong == 0) fail($sformatf("coef0 row %0d reads %08h, expected %08h", 60 + i, p.word[2 + i], shadow[2][60 + i]));
+        wrong++;
+      end
+    end
+    if (wrong > 1) fail($sformatf("coef0: %0d of 24 rows wrong in total", wrong));
+  endtask
+
   // Sample n carries n itself, so every ring word tells the row that it
   // came from. A read that meets a stream write and is not held back
   // returns a word of another row.
@@ -970,7 +1029,8 @@ module kohat_acq_tb;
       reads += 4;
     end
     wait_stream_done();
-    $display("%0d ring reads against a stream of one sample per cycle", reads);
+    $display("%0d ring reads against a stream of one sample per cycle, %0d cycles without a word",
+             reads, rx_exempt_gaps);
     reg_check(REG_STATUS, STATUS_HALTED | STATUS_ALIGNED);
     expect_no_reply(100);
   endtask
