@@ -57,7 +57,10 @@ ready falls is still taken when ready was high at that edge.
 consumed exactly when ``pkt_out_valid`` and ``pkt_out_ready`` are both
 high, and the next word of the packet appears in the following cycle. A
 ready that is high for a single cycle therefore moves exactly one word,
-and no word is lost or repeated.
+and no word is lost or repeated. One case can pause a packet: in a
+MEM_DATA packet of ``ring0`` or ``ring1`` read while the sample stream
+arrives faster than one sample every 51 cycles, stream writes take the
+bank's port first (section 6) and can delay a word.
 
 3. Reset
 ========

@@ -434,7 +434,19 @@ read only when its buffer has room for every read in flight. The stream's
 ring writes travel with the bus at the same delay. Read data return nine
 cycles after the bus takes the read. A bus access to ring
 bank b is held in a cycle in which the stream writes bank b, so the two
-never meet at the wrapper. The bus reports itself empty when no access is
+never meet at the wrapper.
+
+A word can leave the encoder's buffer one cycle after its read data
+return, so a read holds one of the buffer's places for at least 11
+cycles. The buffer holds 16 words, and the encoder sends a MEM_DATA
+header only once the first word is buffered and either every read of the
+packet is issued or all 16 places are taken. Each later word is then read
+at least five cycles before it is due, so the words follow the header in
+consecutive cycles while ``pkt_out_ready`` is high. A stream write to the
+ring bank being read holds one read back by a cycle and spends one cycle
+of that margin. The bench measured no pause in a 512-word ring read with
+samples 51 cycles apart or more, and pauses with samples 50 cycles apart
+or less; at the specified rate samples are 400 cycles apart. The bus reports itself empty when no access is
 in flight, and the engine leaves the halted state only then. The bus
 carries no throughput, because it is used only while the engine is
 halted.
