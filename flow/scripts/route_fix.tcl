@@ -188,14 +188,39 @@ for {set round 1} {$round <= $rounds} {incr round} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
-  # Only new and resized cells may move, and the tie cells, which need
-  # their padding against a new neighbour: every other cell is locked while
-  # they are legalized.
+  # A port register sized up in place stays FIRM and grows over the cell
+  # beside it, which must then give way (run 023: four registers sized to
+  # sdfxtp_2 overlapped a diode or a mux that was locked, DPL-0033).
+  set grown {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "FIRM" && [dict exists $cells_before $name]
+        && [dict get $cells_before $name] ne [[$inst getMaster] getName]} {
+      lappend grown [$inst getBBox]
+    }
+  }
+  set give_way {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set box [$inst getBBox]
+    foreach register $grown {
+      if {[$box xMin] < [$register xMax] && [$box xMax] > [$register xMin]
+          && [$box yMin] < [$register yMax] && [$box yMax] > [$register yMin]} {
+        dict set give_way [$inst getName] 1
+      }
+    }
+  }
+  puts "[llength $grown] port registers sized up, [dict size $give_way] cells to give way"
+
+  # Only new and resized cells may move, the tie cells, which need their
+  # padding against a new neighbour, and the cells in the way of a grown
+  # port register: every other cell is locked while they are legalized.
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $master
-        && $master ne $::env(TIE_CELL) && [$inst getPlacementStatus] eq "PLACED"} {
+        && $master ne $::env(TIE_CELL) && [$inst getPlacementStatus] eq "PLACED"
+        && ![dict exists $give_way $name]} {
       $inst setPlacementStatus LOCKED
     }
   }
