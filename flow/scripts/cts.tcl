@@ -271,6 +271,7 @@ report_worst_slack -min
 # ---------------------------------------------------------------- repair
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+cap_port_registers
 detailed_placement
 check_placement -verbose
 global_connect

@@ -38,6 +38,7 @@ set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 
 # Repair puts some repeaters over macros, beyond the legalizer's default
 # reach of 100 rows.
+cap_port_registers
 detailed_placement -max_displacement {1000 600}
 optimize_mirroring
 check_placement -verbose -report_file_name $build/reports/check_placement.rpt

@@ -143,18 +143,21 @@ proc nearest_free {row width x} {
 }
 
 # The repair stages may size a register up in place, and the legalizer
-# moves no FIRM cell, so each register keeps the width of its widest
-# drive-strength variant free of taps and of other port registers (run
-# trial: pkt_out_data[0]'s register, sized from sdfxtp_1 to sdfxtp_2 at
-# global routing, overlapped the tap cell beside it, DPL-0033). Movable
-# cells in that span give way at the next legalization.
+# moves no FIRM cell, so each register keeps the width of its drive
+# strength 2 variant free of taps and of other port registers (run trial:
+# pkt_out_data[0]'s register, sized from sdfxtp_1 to sdfxtp_2 at global
+# routing, overlapped the tap cell beside it, DPL-0033), and the repairs
+# size no port register wider (cap_port_registers). Room for drive
+# strength 4 left pkt_out_ready's two word-count registers 101 um from a
+# pin (run 023). Movable cells in that span give way at the next
+# legalization.
 proc widest_variant {master} {
   set name [$master getName]
   set width [$master getWidth]
   if {[regexp {^(.*)_[0-9]+$} $name -> base]} {
     foreach lib [[ord::get_db] getLibs] {
       foreach other [$lib getMasters] {
-        if {[regexp "^[string map {. \\.} $base]_\[0-9\]+\$" [$other getName]]} {
+        if {[regexp "^[string map {. \\.} $base]_(\[12\])\$" [$other getName]]} {
           set width [expr {max($width, [$other getWidth])}]
         }
       }

@@ -155,10 +155,12 @@ if {[catch {repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CA
   detailed_placement -max_displacement {1000 600}
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 }
+cap_port_registers
 legalize_and_route
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+cap_port_registers
 legalize_and_route
 check_placement -verbose
 

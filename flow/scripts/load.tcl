@@ -85,3 +85,19 @@ proc check_supplies {args} {
     check_power_grid -net $net -error_file $::build/reports/grid_$net.rpt {*}$args
   }
 }
+
+# ---------------------------------------------------------------- port registers
+# Port registers stay FIRM on sites that leave room for drive strength 2
+# (global_place.tcl), so a repair that sizes one wider takes it back to 2
+# before the next legalization, which moves no FIRM cell.
+proc cap_port_registers {} {
+  set capped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} continue
+    if {![regexp {^(sky130_fd_sc_hd__sdf[a-z]+)_([0-9]+)$} [[$inst getMaster] getName] -> base drive]} continue
+    if {$drive <= 2} continue
+    $inst swapMaster [[ord::get_db] findMaster ${base}_2]
+    incr capped
+  }
+  puts "$capped port registers sized back to drive strength 2"
+}

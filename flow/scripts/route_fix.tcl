@@ -187,6 +187,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  cap_port_registers
 
   # A port register sized up in place stays FIRM and grows over the cell
   # beside it, which must then give way (run 023: four registers sized to
