@@ -195,10 +195,12 @@ sign-off flow and of ``scripts/check_floorplan``.
      - serious
      - ``rst_n`` is synchronized in assertion as well as release in
        functional mode. The path from the synchronizer through the reset
-       tree and the clear-to-output arcs to the pin registers is timed
-       within one cycle.
-     - recovery, removal and the clear paths in the func mode timing,
-       reset_in
+       tree and the clear-to-output arcs to the pin registers must meet
+       one cycle; the project's reset assertion script times it on each
+       final database, since the sign-off timing leaves clear-to-output
+       arcs out.
+     - recovery and removal in the func mode timing, the reset assertion
+       script (``make reset-assert``, ``make reset-assert-eco``), reset_in
    * - D
      - After a reset of the block in mid-packet, a payload word that
        passes the header check could be executed as a header, and the

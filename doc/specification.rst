@@ -508,10 +508,17 @@ partly cleared write address while the write enable is still set. With
 the assertion synchronized, the clear reaches every source register in
 the same cycle. The path from the synchronizer through the reset tree and
 the clear-to-output arcs of the source registers to the SRAM pin
-registers is timed within one cycle in func mode, as recovery and removal
-at the cleared registers and as setup at the pin registers. At the next
-edge the pin registers load the sources' reset values, so the macros see
-only clocked changes and keep their contents.
+registers must meet one cycle in func mode. Recovery and removal at the
+cleared registers are timed with every other path. The clear-to-output
+arcs are not: OpenSTA leaves them out of its path search unless
+``sta_preset_clear_arcs_enabled`` is set, and the sign-off command does
+not set it. The project's script ``scripts/reset_assert_timing.tcl``
+(``make reset-assert``, ``make reset-assert-eco``) therefore times these
+paths on each final database with the sign-off run's extraction, as setup
+at the pin registers at ss_100C_1v60 and hold at ff_n40C_1v95, and fails
+on a negative slack or when it finds no such path. At the next edge the
+pin registers load the sources' reset values, so the macros see only
+clocked changes and keep their contents.
 
 In ``test_mode`` the raw ``rst_n`` drives the reset tree, so that a flop
 is never reset while the chains shift. Both synchronizer flops are left

@@ -108,11 +108,12 @@ define own_checks
 endef
 
 checks-base: signoff-base
-	$(call own_checks,base,views clock-report scan-shift-sim four-state-sim sram-port1-sim test-backend-checks \
-	  final-floorplan reset-assert)
+	$(call own_checks,base,views clock-report scan-shift-sim four-state-sim sram-port1-sim final-floorplan reset-assert)
 
-checks-eco: signoff-eco
-	$(call own_checks,eco,eco-views clock-report-eco eco-floorplan reset-assert-eco)
+# The backend checks' bad inputs read both levels' databases and the
+# base's extraction, so they wait for both sign-off runs.
+checks-eco: signoff-eco signoff-base
+	$(call own_checks,eco,eco-views clock-report-eco eco-floorplan reset-assert-eco test-backend-checks)
 
 checks-fix: signoff-fix
 	$(call own_checks,fix,fix-failing-frozen fix-failing-fixed fix-views-check fix-clock-report \
@@ -128,10 +129,28 @@ signoff-checks:
 	@! grep -q "FAILED$$" $(CHECK_LOGS)
 	@for log in $(SIGNOFF_LOGS); do tail -1 $$log | grep -q "SIGNOFF PASS" || exit 1; done
 
-.PHONY: clock-report-eco final-floorplan eco-floorplan
+.PHONY: clock-report-eco reset-assert-eco final-floorplan eco-floorplan
 clock-report-eco:
 	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(ECO).odb CLOCK_REPORT=$(BUILD)/reports/clock_eco.rpt \
 	  CLOCK_SPEFS=build/signoff/$(DESIGN)_eco/parasitics
+
+# Reset assertion from the synchronizer through the clear arcs to the SRAM
+# pin registers, func mode, on the sign-off run's extraction.
+RESET_ODB     ?= $(FINAL).odb
+RESET_REPORT  ?= $(BUILD)/reports/reset_assert
+RESET_SPEFS   ?= build/signoff/$(DESIGN)/parasitics
+RESET_BUDGETS ?=
+.PHONY: reset-assert
+reset-assert:
+	@mkdir -p $(BUILD)/logs
+	RESET_ODB=$(RESET_ODB) RESET_REPORT=$(RESET_REPORT) RESET_SPEFS=$(RESET_SPEFS) RESET_BUDGETS="$(RESET_BUDGETS)" \
+	  RESET_ESTIMATE=0 $(OPENROAD) scripts/reset_assert_timing.tcl > $(BUILD)/logs/$(notdir $(RESET_REPORT)).log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/$(notdir $(RESET_REPORT)).log; exit 1; }
+	cat $(RESET_REPORT).rpt
+
+reset-assert-eco:
+	$(MAKE) --no-print-directory reset-assert RESET_ODB=$(ECO).odb RESET_REPORT=$(BUILD)/reports/reset_assert_eco \
+	  RESET_SPEFS=build/signoff/$(DESIGN)_eco/parasitics RESET_BUDGETS="$(ECO_BUDGETS)"
 
 final-floorplan:
 	CHECK_DATABASE=$(FINAL).odb $(OPENROAD) scripts/check_floorplan.tcl

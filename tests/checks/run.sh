@@ -11,9 +11,11 @@ failures=0
 
 # The groups to run, all by default. The scan group needs the routed
 # netlist and its chain file, the clock group a built tree and the views
-# group the base revision's views, and the eco group the revision's repaired
-# database, so CI, which stops at placement, leaves them to make signoff.
-groups=${*:-scan clock four_state antenna npc sram views eco}
+# group the base revision's views, the eco group the revision's repaired
+# database and the reset group the final database with the sign-off
+# command's extraction, so CI, which stops at placement, leaves them to
+# make signoff.
+groups=${*:-scan clock four_state antenna npc sram views eco reset}
 wanted() {
   [[ " $groups " == *" $1 "* ]]
 }
@@ -280,6 +282,26 @@ awk 'NF == 4 { $2 = $2 "_renamed" } { print }' "$build/eco/base_cells.txt" > "$o
 expect_failure eco_over_bound 'touches more than 800 cells' \
   env FINISH_FROM=eco/2_fix FINISH_TO=checks/eco_over_bound FINISH_BASE_CELLS="$out/renamed_base_cells.txt" \
   openroad -exit -no_init -threads "$THREADS" flow/scripts/finish.tcl
+fi
+
+# ---------------------------------------------------------------- reset assertion
+# The reset assertion timing with the clear arcs left out of the path
+# search, which then finds no path to a pin register, and with a 1 ns
+# clock, whose setup check at the slow corner fails.
+if wanted reset; then
+# reset_timing REPORT SDC SCRIPT: one run of the script on the final database
+reset_timing() {
+  env RESET_ODB="${RESET_ODB:-$build/final/$DESIGN.odb}" RESET_SPEFS="${RESET_SPEFS:-build/signoff/$DESIGN/parasitics}" \
+    RESET_ESTIMATE=0 RESET_REPORT="$1" SDC_FUNC="$2" openroad -exit -no_init -threads "$THREADS" "$3"
+}
+sed 's/^set ::sta_preset_clear_arcs_enabled 1$/set ::sta_preset_clear_arcs_enabled 0/' \
+  scripts/reset_assert_timing.tcl > "$out/reset_no_clear_arcs.tcl"
+expect_failure reset_no_clear_arcs '^FAIL reset assertion slow setup: no path' \
+  reset_timing "$out/reset_no_clear_arcs" "$SDC_FUNC" "$out/reset_no_clear_arcs.tcl"
+
+sed 's/^create_clock -name clk -period 12.5 /create_clock -name clk -period 1.0 /' "$SDC_FUNC" > "$out/reset_short_clock.sdc"
+expect_failure reset_short_clock '^FAIL reset assertion slow setup  *slack  *-[0-9]' \
+  reset_timing "$out/reset_short_clock" "$out/reset_short_clock.sdc" scripts/reset_assert_timing.tcl
 fi
 
 echo "$failures check(s) accepted a bad input"
