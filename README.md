@@ -6,8 +6,8 @@ of complex samples by testing twelve scale hypotheses per 256-sample block:
 a polyphase resampler, a 512-point block-floating-point FFT correlation
 against a stored replica spectrum, a scale-delay power plane and a 3x3 peak
 search with parabolic interpolation. It is one flat block in sky130hd with
-an 80 MHz core clock, ten OpenRAM SRAM macros and about 48,000 synthesized
-cells, and its configuration and results travel as packets on two 32-bit
+an 80 MHz core clock, ten OpenRAM SRAM macros and about 50,000 synthesized
+cells (49,704 in run 023), and its configuration and results travel as packets on two 32-bit
 valid/ready links.
 
 ![layout](runs/layout.png)
@@ -110,12 +110,65 @@ with this release's scripts).
 | revision: cells touched (bound 800) | 89 (22 added, 49 moved, 18 resized) | 16 (10 added, 6 resized) |
 | revision: flops touched (bound 40) | 0 | 0 |
 
-## Release 1.3, in progress
+## Since release 1.2
+
+The main branch has changed the RTL, the flow and the checks since tag
+`v1.2`, and its layout has not yet been signed off. The figures of the
+tables below are still those of run 021 (release 1.2, commit db92ca8),
+whose packet encoder is the one before the change below.
+
+- The packet encoder holds 16 words of read data instead of four, and
+  sends a MEM_DATA header only once its first word is buffered and every
+  read is issued or the buffer is full, so the words of a MEM_DATA packet
+  leave in consecutive cycles while `pkt_out_ready` is high (interface,
+  section 2.1; specification, section 4.5; commit 7fdaa34, see RTL
+  freeze). Before it, a MEM_READ of eight coef0 rows took 24 cycles for
+  its 10 words. A ring bank read while the sample stream arrives faster
+  than one sample every 51 cycles can still pause, since the stream write
+  takes the bank's port first (interface, sections 2.1 and 6).
+- The testbench fails a MEM_DATA packet that leaves a cycle without a word
+  while `pkt_out_ready` is high (ring reads during the stream excepted,
+  and counted), and `memories` reads a 24-word burst back with ready held
+  high. On the encoder before 7fdaa34 the bench fails in five runs; on the
+  new one all twelve pass with block_cycles 91,071, coverage 98.785% of
+  lines and 97.967% of branches, and mutants 30 of 30 and 18 of 20 in
+  control logic, every packet-encoder mutant caught (commit 0204ccc).
+- The reset assertion from the synchronizer through the clear-to-output
+  arcs to the SRAM pin registers, which the specification (section 5.1)
+  requires within one cycle and which sign-off leaves untimed, is timed by
+  `scripts/reset_assert_timing.tcl` (`make reset-assert`,
+  `reset-assert-eco`) on each final database with the sign-off run's
+  extraction. On run 023's routed database before its repair stage, with
+  the flow's own extraction, it found 444 pin registers behind 1,403
+  cleared registers and setup +2.234 ns at ss_100C_1v60, hold +1.207 ns at
+  ff_n40C_1v95, recovery +5.330 ns and removal +0.450 ns. It has not yet
+  run on a final database.
+- `signoff/kohat_acq_fix.toml` has its `[frozen]` table (ports, pins,
+  outline, clock tree and placement kept, the span rule's cells and
+  registers excepted).
+- Each port register keeps room for its drive strength 2 variant, and no
+  repair sizes one wider (commit 399c01e). With the new encoder,
+  `pkt_out_ready` reaches two more registers within three gates, and with
+  room for drive strength 4 beside each, the last of the 35 registers that
+  must stand within 100 um of both its pins stood 100.7 um away in run
+  023's placement. With the change the same floorplan places them within
+  97.9 um; the later stages with it have not yet run to the end.
+- `make signoff` builds and signs off the two delivered levels,
+  `kohat_acq` and `kohat_acq_eco`; the fixed levels of release 1.3 keep
+  their own targets.
+
+Run 023 (`runs/023-encoder-buffer.rst`) lays out both levels anew with the
+new encoder from a clean build folder at eight threads. Its placement has
+the 100.7 um miss above, since it started before commit 399c01e.
+
+## Release 1.3, paused
 
 Release 1.3 changes the accepted-span rule after the RTL freeze, as a
-functional ECO of the closed layout, and is not yet released: no tag
-`v1.3` exists, and the figures in this README are still those of release
-1.2 (run 021). Release 1.2's rule judges a cell on its block's lag grid,
+functional ECO of the closed layout. It is paused and not released: no
+tag `v1.3` exists. Its ECO stage was written and run on run 021's final
+database (run 022, commit e618eb1); its scripts stay in the tree outside
+`make signoff`, and `make fix-test` (its patch's model tests, unit bench,
+testbench and sweep) stays in CI. Release 1.2's rule judges a cell on its block's lag grid,
 so an arrival near a block boundary can be reported by two consecutive
 blocks or by neither. The refined rule judges the last cells of a row on
 their refined lag, `(256 k + D* - 192) S < 2^31`, with a margin of 1/4 lag,
@@ -137,8 +190,9 @@ What has landed, with what was run on it:
   `RULE`). Its sweep (`model/span_sweep.py`, about 2.5 min on four
   processes) moves a clean and a saturated arrival across the boundary at
   every hypothesis of three scale sets in steps of 1/16 lag: the grid rule
-  loses 7 clean and 7 saturated arrivals, the refined rule none, and every
-  one of its 665 double reports is flagged in both blocks; the
+  loses 7 clean and 7 saturated arrivals, the refined rule none, and each
+  of the 665 arrivals that two blocks report carries both flags, every one
+  of them on one hypothesis (specification, section 3.9.2); the
   interpolation's worst error is 0.213 lag against the margin of 0.25.
 - The RTL change is a patch, `eco/kohat_acq_fix.patch`, which `make
   fix-src` applies to a copy of the sources in `build/fix/src`: the new
@@ -294,13 +348,22 @@ That commit leaves every output unchanged; bench, coverage and mutants
 passed on it. After the freeze an RTL change needs a reason from a report,
 a review or a failing test, and its commit message gives that reason.
 
-One RTL change followed the freeze: commit 8bdcb4d ties `clk1` of the
+Two RTL changes followed the freeze. Commit 8bdcb4d ties `clk1` of the
 eight single-port macros high in the SRAM wrapper. Its reason, in its
 commit message, is run 017's clock report, where four of those clock pins
 saw 187 to 221 ps of slew on wire up to 560 um long. Bench, coverage,
 mutants and the rtl check passed on it without a layout
 (`doc/verification.rst`, section 4), and again in run 021 on the final
 database.
+
+Commit 7fdaa34 gives the packet encoder a 16-word read buffer, so that
+the words of a MEM_DATA packet leave in consecutive cycles while
+`pkt_out_ready` is high (interface, section 2.1). Its reason, in its
+commit message, is a MEM_READ of eight coef0 rows that left in 24 cycles
+for 10 words, with seven idle cycles after the argument and after every
+fourth word. The bench's new MEM_DATA checks fail on the encoder before
+it and pass on it (commit 0204ccc's message keeps the failing lines), and
+both levels were laid out again with it (run 023).
 
 ## Levels
 
@@ -314,6 +377,29 @@ says N/A).
 Open items are listed in `signoff/pending` with their figures; those that
 the command does not measure stand under keys without a colon. Besides
 them:
+
+- The layouts of tag `v1.2` (run 021) carry the packet encoder before
+  commit 7fdaa34, whose MEM_DATA packets pause after the argument and
+  after every fourth word while `pkt_out_ready` is high. No layout of the
+  new encoder has been signed off yet (run 023).
+- Run 023's port registers stand up to 100.7 um from their pins
+  (`u_packet_encoder.result_index[0]` and `[1]`, reached by
+  `pkt_out_ready`), against 100 um; the flow change of commit 399c01e
+  places them within 97.9 um on the same floorplan, and has not yet run
+  past global placement in a whole run.
+- The reset assertion script has run only on run 023's routed database
+  before its repair stage, with the flow's extraction (`extract.tcl`)
+  rather than the sign-off run's. It judges setup and recovery at
+  ss_100C_1v60 and hold and removal at ff_n40C_1v95 only.
+- A MEM_DATA packet of a ring bank read while the sample stream arrives
+  faster than one sample every 51 cycles can pause between words
+  (interface, section 2.1). The bound was measured on the bench at every
+  stream alignment for sample intervals of 40 to 63 cycles, and at eight
+  alignments from 1 to 100.
+- `scripts/clock_report.tcl` without the sign-off run's SPEFs falls back
+  to placement parasitics through `rc.tcl`, which sets both corners, and
+  then stops in its one-corner session (STA-0107); `make clock-report`
+  passes the SPEFs, so only that fallback is affected.
 
 - The repair stage's rounds stop at six; a round can make setup worse
   before the next one mends it (run 015: +0.424 ns at the first round's
@@ -431,8 +517,9 @@ kit with `sky130_fd_sc_hd` and the `sky130_sram_macros` under `$PDK_ROOT`.
 | `make place` | RTL to the placed database |
 | `make views` | the base revision from RTL through scan stitching, clock tree, routing, the repair stage and fill to the GDS, and its hand-off views, checked: GDS, LEF, netlists with and without supply pins, SDC of both modes, a max and a min Liberty model and SPEF at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (each model compared with the block's own timing, at most 5 ps optimistic), pin order |
 | `make eco-views` | the I/O revision on the base revision's final database, and its views, checked, with the list of cells that it touched |
-| `make signoff` | everything from a clean checkout: `kohat_acq`, `kohat_acq_fix` and `kohat_acq_fix_eco` with their views, `signoff run` on each (with `--record`), and each level's own checks after its sign-off; not yet run end to end, since the fix's route does not end clean (run 022). Release 1.2's run, with `kohat_acq_eco` in place of the fixed levels, was run 021 at tag `v1.2` |
-| `make eco-views signoff-eco` | `kohat_acq_eco`, the I/O revision of the base, and its sign-off, outside the release run |
+| `make signoff` | everything from a clean checkout: `kohat_acq` and `kohat_acq_eco` with their views, `signoff run` on each (with `--record`), and each level's own checks after its sign-off |
+| `make reset-assert reset-assert-eco` | the reset assertion paths from the synchronizer through the clear arcs to the SRAM pin registers, timed in func mode on each final database with the last sign-off run's extraction |
+| `make signoff-fix signoff-fix-eco` | the fixed levels of release 1.3 and their sign-off, outside `make signoff` |
 | `make clock-report` | skew and insertion delay at the three corners, with the last sign-off run's extraction |
 | `make sram-port1-sim` | ngspice run of port 1's control logic from both SRAM netlists with `clk1` and `csb1` tied high, which must keep `wl_en` and `s_en` low (about 15 s) |
 | `make npc-pairs` | the cell abutments that break npc.2, each of which the settings must hold off |
