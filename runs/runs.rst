@@ -40,4 +40,8 @@ Run   Change                Stage       WNS ns   TNS ns    Hold ns  Overflow  DR
 021   I/O revision          sign-off    +0.193   0.00      +0.103   0         0      498,365    021-release-run
 022   span fix, splice      splice      --       --        --       --        --     --         022-span-fix-splice
 022   span fix, route c     eco route   --       --        --       --        38     --         022-span-fix-splice
+023   encoder buffer        placement   --       --        --       --        --     --         023-encoder-buffer
+023   encoder buffer        global rte  -0.51    -15.10    +0.08    0         --     --         023-encoder-buffer
+023   encoder buffer        route       --       --        --       --        0      --         023-encoder-buffer
+023   encoder buffer        repair 1    -0.008   -0.01     +0.028   --        25     --         023-encoder-buffer
 ====  ====================  ==========  =======  ========  =======  ========  =====  =========  =====================

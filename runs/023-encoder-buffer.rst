@@ -1,0 +1,86 @@
+==============================================================
+Run 023: both levels laid out anew with the 16-word encoder buffer
+==============================================================
+
+Commit 7fdaa34 changes the packet encoder's read buffer from four to 16
+words, so that MEM_DATA words leave in consecutive cycles while
+``pkt_out_ready`` is high (interface, section 2.1). The change after the
+RTL freeze is laid out by a new run of the whole flow, not by an ECO of
+run 021's database, since it adds about 1,800 cells to the encoder (more
+than the 800 that an ECO may touch).
+
+The run is ``make view-files eco-view-files`` in a clean clone
+(``/work/run12``) of commit 240e991 with an empty build folder
+(``/var/cache/kohat_acq/run12``) and eight threads, started at 02:36. Its
+repair stage stopped at 05:00 (below); the checkout was then moved to
+commit 0bd7baf, whose only change to a flow stage's sources is
+``route_fix.tcl``, and make went on from the repair stage at 05:05.
+
+Synthesis and placement
+=======================
+
+Synthesis counts 49,704 cells (47,899 in run 021), 2,822,670 um2 of
+synthesized area. Global placement held 828 SRAM pin registers at their
+macros and 155 port registers at their pins (153 in run 021):
+
+.. code-block:: text
+
+   828 SRAM pin registers placed at their macros
+   155 port registers placed at their pins, farthest pin 101.0 um away
+
+The two new port registers are the packet word count's low bits
+(``u_packet_encoder.result_index[0]`` and ``[1]``), which
+``pkt_out_ready`` now reaches within three gates. With them 35 registers
+must stand within 100 um of both ``pkt_out_ready``'s base pin and its slot
+86.5 um west, each with room for its drive strength 4 variant beside it,
+and the last of them stood 101.0 um from a pin (100.7 um as the floorplan
+check measures it; the same figure failed CI's placement check at four
+threads on commit 0bd7baf). Placing the most constrained register first
+gave 101.0 um as well. With room for drive strength 2 only, the same
+floorplan places all 155 within 97.9 um, so commit 399c01e keeps room for
+drive strength 2 and sizes any FIRM port register wider back to 2 after
+each repair. This run started before that commit and keeps the miss.
+
+The clock tree parted 20 leaves wider than 200 um and left one
+(``clknet_1_0__leaf_clk``). Global routing ended with no overflow.
+
+Detailed route
+==============
+
+The first detailed route ended at 03:37 with no violation. Its antenna
+rounds inserted 497, 74 and 6 diodes, and diodes at the pins of three
+nets (one of them a clock leaf, ``clknet_leaf_5_clk_regs``) cleared the
+rest; ``10_route.odb`` was written at 04:50:
+
+.. code-block:: text
+
+   router violations 0, antenna nets 0
+
+Repair stage
+============
+
+The first round started from 356 pins over their slew or capacitance
+limits, setup -0.008 ns and hold +0.028 ns on the extraction of the
+routes. Its timing repair sized four FIRM port registers up from
+sdfxtp_1 to sdfxtp_2 in place (``pkt_out_data[12]``, ``[28]`` and two
+sample skid entries), each over a locked neighbour, and the stage stopped:
+
+.. code-block:: text
+
+   pkt_out_data\[12\]$_SDFFCE_PN0P_ (sky130_fd_sc_hd__sdfxtp_2) overlaps ANTENNA_7686 (sky130_fd_sc_hd__diode_2)
+   [ERROR DPL-0033] detailed placement checks failed.
+
+Commit 0bd7baf leaves the cells that overlap a grown FIRM register
+movable for the round's legalization. On the restart the round resized
+177 cells and added 24 repeaters, 7 hold buffers and the clock pin's
+buffer:
+
+.. code-block:: text
+
+   4 port registers sized up, 5 cells to give way
+   round 1: 32 cells added
+   475 nets to route again
+
+Routing the 475 nets again took 30 iterations and left 25 violations
+(met1 shorts), and its antenna rounds inserted 99 and 27 diodes, each
+followed by a detailed route of the changed nets.
