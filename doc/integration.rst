@@ -7,7 +7,7 @@ Kohat-ACQ integration notes
 
 ``kohat_acq`` is a hard block in sky130hd that finds the arrival time and
 Doppler scale of a preamble in a 200 kS/s sample stream. It holds ten
-OpenRAM SRAM macros and about 48,000 synthesized standard cells on a
+OpenRAM SRAM macros and about 50,000 synthesized standard cells on a
 core of 2,672.60 by 1,729.92 um, placed 20 um inside the die, so the die
 is 2,713.08 by 1,773.44 um (runs 011 to 021). This is the outline on which the
 block routes on met1 to met4; it is larger than the 45% utilization of the

@@ -33,8 +33,8 @@ Block                           256 samples, 102,400 cycles
 Scale hypotheses                12
 Lags scanned per hypothesis     1 to 254
 SRAM macros                     10 (6 of 512x32, 4 of 256x32)
-Standard cells                  about 48,000 (47,899 synthesized
-                                in run 021)
+Standard cells                  about 50,000 (49,704 synthesized
+                                in run 023)
 Core                            2,672.6 x 1,729.9 um
 Scan chains                     8
 ==============================  ===================================
