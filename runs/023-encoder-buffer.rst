@@ -84,3 +84,9 @@ buffer:
 Routing the 475 nets again took 30 iterations and left 25 violations
 (met1 shorts), and its antenna rounds inserted 99 and 27 diodes, each
 followed by a detailed route of the changed nets.
+
+``runs/023-units.png`` shows the routed database (``10_route.odb``) with
+its cells coloured by unit (``make unit-map``): purple the packet links,
+load bus, register file, sequencer and result link, blue the resampler,
+red the FFT engine, green the peak engine, yellow the magnitude unit,
+dark grey the SRAM wrappers' registers and grey the rest.
