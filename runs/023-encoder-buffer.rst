@@ -90,3 +90,17 @@ its cells coloured by unit (``make unit-map``): purple the packet links,
 load bus, register file, sequencer and result link, blue the resampler,
 red the FFT engine, green the peak engine, yellow the magnitude unit,
 dark grey the SRAM wrappers' registers and grey the rest.
+
+The violations that the round's routes leave lie together in the pin
+channel's west end, at x 86 to 108 um and y 1,665 to 1,692 um, among the
+packet decoder's skid buffer entries (port registers), their diodes and
+the round's new buffers, on met1 and met2 (``reports/11_fix_1_drc.rpt``,
+33 violations at 07:36):
+
+.. code-block:: text
+
+   net:u_packet_decoder.u_skid.entry0\[12\]  net:VGND  bbox = (88.8600, 1675.3350) - (88.9800, 1675.7050) on Layer met2
+   net:net17933  net:net18226  bbox = (86.6400, 1676.6400) - (86.7800, 1676.7800) on Layer met1
+
+Commit 399c01e packs the port registers closer in that channel, so the
+next run has to show whether the repair stage's routes there get harder.
