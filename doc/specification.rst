@@ -734,9 +734,10 @@ of its pin in both revisions, that is of its base slot and of its slot in
 the late change 94 slots (86.5 um) west, because the late change moves
 no cell (section 11). Global placement sets each such
 register on a free site of the rows within 100 um of the north edge that
-brings its farthest pin nearest, with room for its drive strength 2
-variant, which no repair exceeds for a port register, and holds it there
-to the end of the flow (``flow/scripts/ports.tcl``,
+brings its farthest pin nearest, with room beside it for a wider variant
+(drive strength 2 for a packet-out register, whose two slots leave little
+room, and the widest for the others; no repair sizes a port register
+beyond drive strength 2), and holds it there to the end of the flow (``flow/scripts/ports.tcl``,
 ``global_place.tcl``). The floorplan check measures the worst distance on
 each revision's final database and fails above 100 um. The packet
 decoder, encoder and register file in the west end of the north

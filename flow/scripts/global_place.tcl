@@ -143,21 +143,26 @@ proc nearest_free {row width x} {
 }
 
 # The repair stages may size a register up in place, and the legalizer
-# moves no FIRM cell, so each register keeps the width of its drive
-# strength 2 variant free of taps and of other port registers (run trial:
-# pkt_out_data[0]'s register, sized from sdfxtp_1 to sdfxtp_2 at global
-# routing, overlapped the tap cell beside it, DPL-0033), and the repairs
-# size no port register wider (cap_port_registers). Room for drive
-# strength 4 left pkt_out_ready's two word-count registers 101 um from a
-# pin (run 023). Movable cells in that span give way at the next
-# legalization.
-proc widest_variant {master} {
+# moves no FIRM cell, so each register keeps room for a wider variant free
+# of taps and of other port registers (run trial: pkt_out_data[0]'s
+# register, sized from sdfxtp_1 to sdfxtp_2 at global routing, overlapped
+# the tap cell beside it, DPL-0033), and no repair sizes a port register
+# beyond drive strength 2 (cap_port_registers). A packet-out register,
+# whose two slots 86.5 um apart leave little room, keeps room for drive
+# strength 2: with room for 4, the last of the 35 registers that
+# pkt_out_ready reaches stood 101 um from a pin (run 023). Every other
+# port register keeps room for its widest variant, since with room for 2
+# the packet-in registers in the pin channel's west end read up to 15 ns
+# of slew at global routing (runs of commit 4f20909). Movable cells in the
+# span give way at the next legalization.
+proc widest_variant {master {most 0}} {
   set name [$master getName]
   set width [$master getWidth]
   if {[regexp {^(.*)_[0-9]+$} $name -> base]} {
     foreach lib [[ord::get_db] getLibs] {
       foreach other [$lib getMasters] {
-        if {[regexp "^[string map {. \\.} $base]_(\[12\])\$" [$other getName]]} {
+        if {[regexp "^[string map {. \\.} $base]_(\[0-9\]+)\$" [$other getName] -> drive]
+            && ($most == 0 || $drive <= $most)} {
           set width [expr {max($width, [$other getWidth])}]
         }
       }
@@ -177,7 +182,7 @@ foreach entry [lsort -decreasing -command {apply {{a b} {
   lassign $entry register west east
   set pins   [dict get $pins_of $register]
   set width  [[$register getMaster] getWidth]
-  set reserve [widest_variant [$register getMaster]]
+  set reserve [widest_variant [$register getMaster] [expr {$east - $west > 50000 ? 2 : 0}]]
   set height [[$register getMaster] getHeight]
   set centre [expr {($west + $east) / 2 - $width / 2}]
   set best ""

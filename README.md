@@ -146,13 +146,19 @@ whose packet encoder is the one before the change below.
 - `signoff/kohat_acq_fix.toml` has its `[frozen]` table (ports, pins,
   outline, clock tree and placement kept, the span rule's cells and
   registers excepted).
-- Each port register keeps room for its drive strength 2 variant, and no
-  repair sizes one wider (commit 399c01e). With the new encoder,
+- A packet-out register keeps room for its drive strength 2 variant
+  beside it, and no repair sizes a port register beyond drive strength 2
+  (commits 399c01e and the one after 4f20909). With the new encoder,
   `pkt_out_ready` reaches two more registers within three gates, and with
   room for drive strength 4 beside each, the last of the 35 registers that
   must stand within 100 um of both its pins stood 100.7 um away in run
   023's placement. With the change the same floorplan places them within
-  97.9 um; the later stages with it have not yet run to the end.
+  97.9 um. Room for drive strength 2 beside every port register (commit
+  399c01e alone) packed the pin channel's west end so that nets into the
+  packet-in registers read up to 15 ns of slew at global routing; with
+  the packet-out registers alone narrowed, global routing read setup
+  -1.58 ns, hold -0.11 ns and no slew above 2.85 ns, against -0.51 ns,
+  +0.08 ns and 2.61 ns in run 023. The later stages have not yet run.
 - `make signoff` builds and signs off the two delivered levels,
   `kohat_acq` and `kohat_acq_eco`; the fixed levels of release 1.3 keep
   their own targets.
