@@ -104,3 +104,47 @@ the round's new buffers, on met1 and met2 (``reports/11_fix_1_drc.rpt``,
 
 Commit 399c01e packs the port registers closer in that channel, so the
 next run has to show whether the repair stage's routes there get harder.
+
+A second run of commit 4f20909 (room for drive strength 2 beside each port
+register, ``cap_port_registers``) in a clean build folder at eight threads
+placed the port registers within 97.9 um and passed CI's placement check
+(96.7 um at four threads), but its global route judged the change badly,
+and it was stopped in detailed route:
+
+=============================  ====================  ======================
+At global route                Run 023               Commit 4f20909
+=============================  ====================  ======================
+setup, ss_100C_1v60            -0.51 ns              -16.32 ns
+TNS                            -15.10 ns             -2,031.54 ns
+hold, ff_n40C_1v95             +0.08 ns              +0.10 ns
+worst slew                     2.61 ns (a diode)     14.95 ns
+overflow                       0                     0
+=============================  ====================  ======================
+
+.. code-block:: text
+
+   u_packet_decoder.u_skid.entry1[11]$_DFFE_PP_/D    1.00   14.95  -13.95 (VIOLATED)
+   _64658_/Y                               1.00   14.93  -13.93 (VIOLATED)
+   u_packet_decoder.u_skid.entry1[21]$_DFFE_PP_/D    1.00   14.54  -13.54 (VIOLATED)
+   pkt_out_valid$_DFFE_PN0P_/D             1.00    8.50   -7.50 (VIOLATED)
+
+The slews are on the pin channel's nets into the port registers, whose
+rows the narrower room packs tighter: ``_64658_`` (o21ai_1) drives one
+register 62 um away. Why such a net reads 15 ns of slew was not found.
+
+Commit 03eab1b keeps the narrower room for the packet-out registers only.
+A run of that form (``/work/exp``, clean build folder, eight threads)
+placed the port registers within 97.9 um and read at global routing:
+
+=============================  ====================  ======================
+At global route                Run 023               Commit 03eab1b's form
+=============================  ====================  ======================
+setup, ss_100C_1v60            -0.51 ns              -1.58 ns
+TNS                            -15.10 ns             -13.23 ns
+hold, ff_n40C_1v95             +0.08 ns              -0.11 ns
+worst slew                     2.61 ns (a diode)     2.85 ns (a diode)
+overflow                       0                     0
+=============================  ====================  ======================
+
+Its detailed route was started and had not ended when this record was
+written.

@@ -148,7 +148,7 @@ whose packet encoder is the one before the change below.
   registers excepted).
 - A packet-out register keeps room for its drive strength 2 variant
   beside it, and no repair sizes a port register beyond drive strength 2
-  (commits 399c01e and the one after 4f20909). With the new encoder,
+  (commits 399c01e and 03eab1b). With the new encoder,
   `pkt_out_ready` reaches two more registers within three gates, and with
   room for drive strength 4 beside each, the last of the 35 registers that
   must stand within 100 um of both its pins stood 100.7 um away in run
