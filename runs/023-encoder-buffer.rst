@@ -148,3 +148,19 @@ overflow                       0                     0
 
 Its detailed route was started and had not ended when this record was
 written.
+
+Where the run stands
+====================
+
+At 08:20 run 023's repair stage was still in its first round, in the
+detailed routes of the round's changed nets and their antenna rounds,
+three hours and a quarter after its restart. No final database, GDS,
+views, sign-off run or own check of either level exists yet, so the
+figures of the README's tables are still run 021's. The reset assertion
+check was run on the round's starting database (``parasitics/11_fix/0``,
+the routed database before repair, with the flow's own extraction):
+setup +2.234 ns at ss_100C_1v60 over 444 SRAM pin registers, recovery
++5.330 ns at 1,403 cleared registers, hold +1.207 ns and removal
++0.450 ns at ff_n40C_1v95; with the clear arcs left out it finds no path,
+and with a 1 ns clock its setup fails (-9.266 ns), as its bad inputs
+require.

@@ -165,7 +165,10 @@ whose packet encoder is the one before the change below.
 
 Run 023 (`runs/023-encoder-buffer.rst`) lays out both levels anew with the
 new encoder from a clean build folder at eight threads. Its placement has
-the 100.7 um miss above, since it started before commit 399c01e.
+the 100.7 um miss above, since it started before commit 399c01e. Its
+detailed route ended clean; at 08:20 its repair stage was still in its
+first round, routing the round's 475 changed nets again, so no final
+database, sign-off run or own check of the new encoder exists yet.
 
 ## Release 1.3, paused
 
