@@ -9,7 +9,7 @@ Kohat-ACQ integration notes
 Doppler scale of a preamble in a 200 kS/s sample stream. It holds ten
 OpenRAM SRAM macros and about 50,000 synthesized standard cells on a
 core of 2,672.60 by 1,729.92 um, placed 20 um inside the die, so the die
-is 2,713.08 by 1,773.44 um (runs 011 to 021). This is the outline on which the
+is 2,713.08 by 1,773.44 um (runs 011 to 024). This is the outline on which the
 block routes on met1 to met4; it is larger than the 45% utilization of the
 specification gives (section 8.5 of the Kohat-ACQ acquisition engine
 specification). The exact outline and pin positions are those of the LEF
@@ -23,13 +23,15 @@ current top-level floorplan. The revision for the late change moves the
 packet-out link to the west end of the north edge and meets the tighter
 port budgets of that floorplan. The top level uses the revision that
 matches its floorplan. Neither revision is signed off. The figures in
-these notes come from run 021, the release run of release 1.2
-(``runs/021-release-run.rst``), unless a section names another run.
-In run 021 each revision passes every sign-off group but the die area.
-The revision moves only the packet-out pins. The port registers and their
-buffers keep their places, each buffer driving about 90 um more wire to
-its new pin, and every port register stands within 100 um of its pin in
-both revisions.
+these notes come from run 024 (``runs/024-pocket-run.rst``), the layout
+that ``make signoff`` builds from these sources, unless a section names
+another run. In run 024 each revision passes every sign-off group but the
+die area. The revision moves the packet-out pins 86.48 um (94 slots) west
+and resizes 32 logic gates (section 10); the port registers and their
+buffers keep their places. The packet-out registers stand a mean 70 um
+from their pins in the base revision and 82 um in the revised one, and
+every port register stands within 100 um of its pin in both revisions
+(worst 96.7 um and 97.9 um).
 
 
 2. Ports and edges
@@ -108,11 +110,12 @@ Every output comes from a register through buffers only. Every input but
 ``pkt_out_ready`` is captured in the cycle in which it arrives by a
 register of the port's skid buffer. The data bits pass only buffers, hold
 delay cells and their register's load-enable mux, and the valid inputs a
-few gates of the write pointer's logic. ``pkt_out_ready`` acts in the cycle in which it is
-sampled and drives the load enables of the 33 packet-out registers,
-because a ready that the block registered first would lose or repeat a
-word. The neighbor must therefore deliver it within its budget in the
-same cycle as it accepts the word.
+few gates of the write pointer's logic. ``pkt_out_ready`` acts in the
+cycle in which it is sampled: it drives the load enables of the 33
+packet-out registers and the encoder's word count, packet state and
+read-buffer credit count, because a ready that the block registered
+first would lose or repeat a word. The neighbor must therefore deliver
+it within its budget in the same cycle as it accepts the word.
 
 The SDC views give these constraints for each mode as plain SDC. The
 budgets are numbers, and the mean clock arrival is given as a
@@ -126,13 +129,13 @@ pins, so a top level reads it in the block's scope.
 
 The block has one clock port, ``clk``, on the south edge. It carries the
 80 MHz core clock (12.5 ns) in functional mode and the 20 MHz shift clock
-(50 ns) in scan shift. A clkbuf_16 35 um inside the pin drives the two
+(50 ns) in scan shift. A clkbuf_16 34 um inside the pin drives the two
 roots of one clock tree near the middle of the die, which serves every
 register and macro clock pin. The block gates the clocks of three of its
 units internally and has no generated clock and no clock output.
 
 The clock's insertion delay at the three sign-off corners is given in the
-next table, as the project's clock report measured it on run 021's final
+next table, as the project's clock report measured it on run 024's final
 base database with the sign-off command's extraction. Each sink's latency
 is taken midway between its early and late arrival, as the port budgets
 count it. The registers' figures are in the first five columns, and the
@@ -143,23 +146,23 @@ tied high and carry no clock.
 ==============  ==========  =========  =========  ========  ===========
 Corner          Mean        Earliest   Latest     Skew      Macros mean
 ==============  ==========  =========  =========  ========  ===========
-ss_100C_1v60    3.586 ns    3.177 ns   3.989 ns   0.812 ns  3.656 ns
-tt_025C_1v80    2.022 ns    1.774 ns   2.258 ns   0.485 ns  2.073 ns
-ff_n40C_1v95    1.340 ns    1.184 ns   1.492 ns   0.308 ns  1.375 ns
+ss_100C_1v60    3.815 ns    3.323 ns   4.330 ns   1.008 ns  3.858 ns
+tt_025C_1v80    2.150 ns    1.856 ns   2.456 ns   0.600 ns  2.183 ns
+ff_n40C_1v95    1.418 ns    1.233 ns   1.609 ns   0.376 ns  1.443 ns
 ==============  ==========  =========  =========  ========  ===========
 
 The revision keeps the base's tree: no clock buffer or gate changes,
-and no register or port buffer moves. In run 021 the revision's clocks
+and no register or port buffer moves. In run 024 the revision's clocks
 group passes at the three corners, and its clock report gives the base's
-insertion within 4 ps. The revision's own clock report is
+insertion within 1 ps. The revision's own clock report is
 ``reports/clock_eco.rpt`` of the run.
 
 The top level balances its registers that talk to the block against the
 mean, from which the port budgets count. The max model carries the tree
 as ``max_clock_tree_path`` on ``clk``, the latest late arrival at a
 register clock pin with the derates, and the min model as
-``min_clock_tree_path``, the earliest early one (base revision, run 021:
-max 4.088, 2.315 and 1.530 ns, min 2.927, 1.634 and 1.091 ns at
+``min_clock_tree_path``, the earliest early one (run 024, both revisions:
+max 4.449, 2.526 and 1.655 ns, min 3.068, 1.715 and 1.140 ns at
 ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95). Note that
 OpenSTA takes that tree out of the model's arcs when the top's clock is
 ideal, and keeps it when the clock is propagated.
@@ -217,8 +220,8 @@ is shorter than a run.
 =======
 
 Every flip-flop but the two of the reset synchronizer lies on one of eight
-scan chains, which run from ``scan_in[i]`` to ``scan_out[i]``. In run 021
-the chains hold 6,377 flops, one of 798 and seven of 797. The order of
+scan chains, which run from ``scan_in[i]`` to ``scan_out[i]``. In run 024
+the chains hold 6,769 flops, one of 847 and seven of 846. The order of
 the flops on each chain is written by scan stitching to
 ``scan_chains.txt`` in the build folder; the revision keeps the base's
 chains. The modes are set as follows.
@@ -262,26 +265,27 @@ met1 to met4.
 The specification limits the static IR drop to 3% per rail, and the
 top's drop up to the block's straps adds to the block's own drop. The 3%
 is shared as follows. The block takes 0.5% (9 mV at 1.8 V), measured from
-its met5 straps. In run 021 it dropped 0.92 mV (0.05%) with the straps
-held at the supply along their whole length, each SRAM at 8 mW and the
-standard cells at the workload's activity. The top takes the other 2.5%
+its met5 straps. In run 024 it dropped 0.92 mV (0.05%) with the straps
+held at the supply along their whole length, each SRAM at its share of
+the workload's power (9.5 to 11.1 mW, 102.6 mW in all) and the standard
+cells at the workload's activity. The top takes the other 2.5%
 (45 mV) to every point of the block's straps. A strap fed only at its two
-ends drops about 8 mV (0.46%) at its middle on its own, which then
+ends drops about 7.6 mV (0.42%) at its middle on its own, which then
 counts to the top's share. That figure is an estimate for 1,670 squares
-of met5 at 0.0285 ohm carrying an even share of the workload's 157.5 mW
-on 63 straps (release 1.1's power; run 021's 140.5 mW gives about 7 mV).
+of met5 at 0.0285 ohm carrying an even share of the workload's 145.4 mW
+(run 024) on 63 straps.
 
 
 9. Keep-outs and halos
 ======================
 
 The top level places no cell and routes no wire over the block. The LEF
-view obstructs nwell, pwell, li1 and met1 to met5 over the full height,
-from x = 12.485 um to x = 2,698.295 um, which leaves only a strip 12.5 um
-wide at the west edge and 14.8 um wide at the east edge free. The met5
-straps lie inside the met5 obstruction, so a top-level strap that joins
-one end-on enters the obstruction for 7.76 um at the west end and 5.46 um
-at the east end. The pins lie inside the met2 obstruction as well and are
+view obstructs nwell, pwell, li1 and met1 to met5 over the whole outline,
+from x = 0 to x = 2,713.08 um and from y = 0 to y = 1,773.44 um, so no
+strip along any edge is free. The met5 straps lie inside the met5
+obstruction and end 20.24 um inside the west and east edges, so a
+top-level strap that joins one end-on enters the obstruction for 20.24 um
+at either end. The pins lie inside the met2 obstruction as well and are
 reached through the block's edge.
 
 The block needs no halo of its own around its outline. Its cells lie in
@@ -316,10 +320,11 @@ kohat_acq_CORNER_min.lib            timing model for hold at the same corners, w
 kohat_acq_CORNER.spef               parasitics at the same corners (max, nominal, min rules)
 base.pins, eco.pins                 the revision's pin order
 kohat_acq.touched                   revision only: the cells that the late change added,
-                                    resized or moved (run 021: 16 cells; 10 added, 6
-                                    resized), a line each with the name, the
-                                    revision's master and the change, the master and place
-                                    in the base and the place in the revision, in um
+                                    resized or moved (run 024: 32 cells, all resized,
+                                    14 of them moved by at most 19.2 um in x plus y),
+                                    a line each with the name, the change, the master and
+                                    place in the base and the master and place in the
+                                    revision, in um
 checks/report.txt                   the checks of section 10.1
 checks/kohat_acq_CORNER_plain.lib   the model as write_timing_model gives it, without the
                                     derates, from which the pair is made; not for use
@@ -329,9 +334,9 @@ checks/arcs_CORNER_SIDE.txt         the comparison of each model with the block 
 The timing models are written from the functional SDC without its input
 driving cells, because write_timing_model would count the driver of the
 clock port into every arc. Each corner's plain model is written in an
-OpenROAD session that loads that corner alone. The SRAMs are read in the kit's typical view at
-every corner, as the top level reads them, so that the SDC's 10% SRAM
-derate names that library.
+OpenROAD session that loads that corner alone. The SRAMs are read in the
+kit's typical view at every corner, as the top level reads them, so that
+the SDC's 10% SRAM derate names that library.
 
 10.1 Checks
 -----------
@@ -339,7 +344,7 @@ derate names that library.
 ``make views`` and ``make eco-views`` check each folder with
 ``scripts/check_views.sh`` and keep ``checks/report.txt`` only when every
 check passes. Every check rejected a bad input (``tests/checks/run.sh``,
-group ``views``). The next table gives what was checked on run 021's
+group ``views``). The next table gives what was checked on run 024's
 databases and what was not.
 
 ==========  ===============================================  ===============================================
@@ -355,15 +360,16 @@ Netlists    the netlist with supply pins holds every cell    run through LVS aga
 SDC         each mode's SDC read alone by sta with the       read at a top level
             netlist and Liberty, with no message, the
             sign-off helper refused
-Liberty     every arc of the sample and packet ports (data,  arcs of the scan ports and rst_n, which are
-            valid and ready) and the clock tree figures of   not padded; use at a top level
-            both models of each corner against the block's
-            own timing, at most 5 ps optimistic
+Liberty     every arc of the sample, packet and scan data    ``scan_en`` and ``test_mode``, which carry no
+            ports (data, valid and ready), the setup of      arc; the maximum-delay bound of ``rst_n``;
+            ``rst_n`` and the clock tree figures of both     use at a top level
+            models of each corner against the block's own
+            timing in both modes, at most 5 ps optimistic
             (section 10.2)
 SPEF        read by the arc comparison with every driven     compared with the sign-off command's extraction
             net annotated
-GDS         the copy of the database's GDS that run 021's    nothing further in make views
-            sign-off command checked (DRC, LVS)
+GDS         a copy of the GDS that run 024's sign-off        nothing further in make views
+            command checked (DRC, LVS), the same SHA-256
 Pin orders  the floorplan check finds each final database's  nothing further
             pins in its file's order, and the LEF matches
             the database
@@ -374,10 +380,10 @@ Pin orders  the floorplan check finds each final database's  nothing further
 
 write_timing_model leaves out the SDC's 5% derates, and one model cannot
 carry both: scaled by the late derate it is optimistic for the top
-level's hold check (at ff_n40C_1v95 a clock-to-output arc of about 1.8 ns
-comes out about 0.18 ns slower than the block's early timing, beyond the
-block's 0.1 ns of hold slack), and scaled by the early derate it is
-optimistic for setup. Each corner therefore has a pair, made by
+level's hold check (at ff_n40C_1v95 a ``pkt_out_data`` clock-to-output
+arc of about 2.0 ns comes out about 0.22 ns later than the block's early
+timing, beyond the block's 0.1 ns of hold slack), and scaled by the early
+derate it is optimistic for setup. Each corner therefore has a pair, made by
 ``flow/scripts/model_pair.sh`` and ``model_pair.py`` from the plain model:
 
 - the max model, for setup: its setup constraints and its clock-to-output
@@ -419,26 +425,26 @@ bound. The bound itself (6 ns in the functional mode, 20 ns in the shift
 mode) cannot be carried by a Liberty model and is the top level's to
 meet, and ``rst_n`` must be held inactive while scan shifts.
 
-Release 1.2's models were padded on the sample and packet ports alone.
-Compared on run 021's views, their ``scan_out`` arcs were up to 366 ps
-optimistic at ss_100C_1v60, ``scan_in`` up to 241 ps and ``rst_n`` 197 ps;
-the models of later runs are padded on these ports as well. It rejected a pair made without the
-derates (the plain model as both models: 412.2 ps optimistic at
-ss_100C_1v60, run 021) and a max model with one setup constraint lowered
-by 0.1 ns (100.0 ps, run 021; ``tests/checks/run.sh``, group
-``views``). In run 019 the first of those tests could not run, because
-make had removed the plain models.
+On run 024's base views at ss_100C_1v60 the comparison rejected each
+bad model of ``tests/checks/run.sh``, group ``views``: the plain model
+as both models (432.1 ps optimistic in the max model, on the setup of
+``pkt_out_ready``, and 411.6 ps in the min model, on the early arrival
+of ``scan_out[6]``); a max model with the setup of ``sample_data[5]``
+or of ``rst_n`` lowered by 0.1 ns, and a min model with the hold of
+``scan_in[3]`` lowered or the clock-to-output arc of ``scan_out[6]``
+raised by 0.1 ns, each 100.0 ps optimistic; and a max model without an
+arc of ``scan_out[5]``.
 
 The next tables give each bus's binding bit and the clock tree, the
 model's and the block's figure at ss_100C_1v60, and the model's optimism
 at the three corners (negative: the model is the more pessimistic), for
-run 021. They are printed by ``doc/arc_table.py`` from the views
+run 024. They are printed by ``doc/arc_table.py`` from the views
 folders' ``checks``. After padding, no arc of either revision is more
 than 0.5 ps from the block on its own side. The pads that the plain
-model needed were up to 412 ps (max model) and 300 ps (min model) at
-ss_100C_1v60, 224 and 166 ps at tt_025C_1v80, and 144 and 110 ps at
-ff_n40C_1v95 in the base, and 393 and 301 ps, 215 and 166 ps, and 140
-and 110 ps in the revision (the largest moves that
+model needed were up to 432 ps (max model) and 412 ps (min model) at
+ss_100C_1v60, 235 and 224 ps at tt_025C_1v80, and 151 and 147 ps at
+ff_n40C_1v95 in the base, and 387 and 412 ps, 214 and 224 ps, and 141
+and 147 ps in the revision (the largest moves that
 ``flow/scripts/model_pair.sh`` logs).
 
 Base revision:
@@ -446,26 +452,31 @@ Base revision:
 =====  =============  =====  =========  =========  =======  =======  =======
 Model  Port           Arc    Model ss   Block ss   Opt. ss  Opt. tt  Opt. ff
 =====  =============  =====  =========  =========  =======  =======  =======
-max    sample_data    setup  -0.608 ns  -0.608 ns  0 ps     0 ps     0 ps
-max    sample_valid   setup  1.170 ns   1.170 ns   0 ps     0 ps     0 ps
-max    pkt_in_data    setup  -0.503 ns  -0.503 ns  0 ps     0 ps     0 ps
-max    pkt_in_valid   setup  0.873 ns   0.873 ns   0 ps     0 ps     0 ps
-max    pkt_out_ready  setup  1.967 ns   1.967 ns   0 ps     0 ps     0 ps
-max    pkt_out_data   late   5.625 ns   5.625 ns   0 ps     0 ps     0 ps
-max    pkt_out_valid  late   5.353 ns   5.353 ns   0 ps     0 ps     0 ps
-max    pkt_in_ready   late   5.382 ns   5.381 ns   0 ps     0 ps     0 ps
-max    sample_ready   late   5.382 ns   5.382 ns   0 ps     0 ps     0 ps
-max    clk            tree   4.088 ns   4.088 ns   0 ps     0 ps     0 ps
-min    sample_data    hold   2.313 ns   2.313 ns   0 ps     0 ps     0 ps
-min    sample_valid   hold   1.520 ns   1.520 ns   0 ps     0 ps     0 ps
-min    pkt_in_data    hold   2.167 ns   2.167 ns   0 ps     0 ps     0 ps
-min    pkt_in_valid   hold   2.316 ns   2.316 ns   0 ps     0 ps     0 ps
-min    pkt_out_ready  hold   2.549 ns   2.549 ns   0 ps     0 ps     0 ps
-min    pkt_out_data   early  4.467 ns   4.467 ns   0 ps     0 ps     0 ps
-min    pkt_out_valid  early  4.753 ns   4.753 ns   0 ps     0 ps     0 ps
-min    pkt_in_ready   early  4.791 ns   4.791 ns   0 ps     0 ps     0 ps
-min    sample_ready   early  4.798 ns   4.798 ns   0 ps     0 ps     0 ps
-min    clk            tree   2.927 ns   2.927 ns   0 ps     0 ps     0 ps
+max    sample_data    setup  -0.643 ns  -0.643 ns  0 ps     0 ps     0 ps
+max    sample_valid   setup  -0.391 ns  -0.391 ns  0 ps     0 ps     0 ps
+max    pkt_in_data    setup  -0.536 ns  -0.536 ns  0 ps     0 ps     0 ps
+max    pkt_in_valid   setup  0.598 ns   0.598 ns   0 ps     0 ps     0 ps
+max    pkt_out_ready  setup  2.227 ns   2.227 ns   0 ps     0 ps     0 ps
+max    scan_in        setup  -0.072 ns  -0.072 ns  0 ps     0 ps     0 ps
+max    rst_n          setup  -3.023 ns  -3.023 ns  0 ps     0 ps     0 ps
+max    pkt_out_data   late   5.910 ns   5.910 ns   0 ps     0 ps     0 ps
+max    pkt_out_valid  late   6.036 ns   6.036 ns   0 ps     0 ps     0 ps
+max    pkt_in_ready   late   5.832 ns   5.832 ns   0 ps     0 ps     0 ps
+max    sample_ready   late   5.455 ns   5.455 ns   0 ps     0 ps     0 ps
+max    scan_out       late   7.850 ns   7.850 ns   0 ps     0 ps     0 ps
+max    clk            tree   4.449 ns   4.449 ns   0 ps     0 ps     0 ps
+min    sample_data    hold   2.429 ns   2.429 ns   0 ps     0 ps     0 ps
+min    sample_valid   hold   2.900 ns   2.899 ns   0 ps     0 ps     0 ps
+min    pkt_in_data    hold   2.291 ns   2.291 ns   0 ps     0 ps     0 ps
+min    pkt_in_valid   hold   2.745 ns   2.745 ns   0 ps     0 ps     0 ps
+min    pkt_out_ready  hold   2.795 ns   2.795 ns   0 ps     0 ps     0 ps
+min    scan_in        hold   3.010 ns   3.010 ns   0 ps     0 ps     0 ps
+min    pkt_out_data   early  4.599 ns   4.599 ns   0 ps     0 ps     0 ps
+min    pkt_out_valid  early  5.372 ns   5.372 ns   0 ps     0 ps     0 ps
+min    pkt_in_ready   early  5.266 ns   5.266 ns   0 ps     0 ps     0 ps
+min    sample_ready   early  4.852 ns   4.852 ns   0 ps     0 ps     0 ps
+min    scan_out       early  5.337 ns   5.337 ns   0 ps     0 ps     0 ps
+min    clk            tree   3.068 ns   3.068 ns   0 ps     0 ps     0 ps
 =====  =============  =====  =========  =========  =======  =======  =======
 
 I/O revision:
@@ -473,26 +484,31 @@ I/O revision:
 =====  =============  =====  =========  =========  =======  =======  =======
 Model  Port           Arc    Model ss   Block ss   Opt. ss  Opt. tt  Opt. ff
 =====  =============  =====  =========  =========  =======  =======  =======
-max    sample_data    setup  -0.609 ns  -0.609 ns  0 ps     0 ps     0 ps
-max    sample_valid   setup  1.169 ns   1.169 ns   0 ps     0 ps     0 ps
-max    pkt_in_data    setup  -0.502 ns  -0.502 ns  0 ps     0 ps     0 ps
-max    pkt_in_valid   setup  0.873 ns   0.873 ns   0 ps     0 ps     0 ps
-max    pkt_out_ready  setup  1.302 ns   1.302 ns   0 ps     0 ps     0 ps
-max    pkt_out_data   late   5.590 ns   5.590 ns   0 ps     0 ps     0 ps
-max    pkt_out_valid  late   5.375 ns   5.375 ns   0 ps     0 ps     0 ps
-max    pkt_in_ready   late   5.386 ns   5.385 ns   0 ps     0 ps     0 ps
-max    sample_ready   late   5.384 ns   5.384 ns   0 ps     0 ps     0 ps
-max    clk            tree   4.089 ns   4.089 ns   0 ps     0 ps     0 ps
-min    sample_data    hold   2.314 ns   2.314 ns   0 ps     0 ps     0 ps
-min    sample_valid   hold   1.521 ns   1.521 ns   0 ps     0 ps     0 ps
-min    pkt_in_data    hold   2.169 ns   2.169 ns   0 ps     0 ps     0 ps
-min    pkt_in_valid   hold   2.318 ns   2.318 ns   0 ps     0 ps     0 ps
-min    pkt_out_ready  hold   2.567 ns   2.567 ns   0 ps     0 ps     0 ps
-min    pkt_out_data   early  4.506 ns   4.506 ns   0 ps     0 ps     0 ps
-min    pkt_out_valid  early  4.779 ns   4.779 ns   0 ps     0 ps     0 ps
-min    pkt_in_ready   early  4.796 ns   4.796 ns   0 ps     0 ps     0 ps
-min    sample_ready   early  4.800 ns   4.800 ns   0 ps     0 ps     0 ps
-min    clk            tree   2.933 ns   2.933 ns   0 ps     0 ps     0 ps
+max    sample_data    setup  -0.643 ns  -0.643 ns  0 ps     0 ps     0 ps
+max    sample_valid   setup  -0.391 ns  -0.391 ns  0 ps     0 ps     0 ps
+max    pkt_in_data    setup  -0.545 ns  -0.545 ns  0 ps     0 ps     0 ps
+max    pkt_in_valid   setup  0.600 ns   0.600 ns   0 ps     0 ps     0 ps
+max    pkt_out_ready  setup  1.247 ns   1.247 ns   0 ps     0 ps     0 ps
+max    scan_in        setup  -0.072 ns  -0.072 ns  0 ps     0 ps     0 ps
+max    rst_n          setup  -3.023 ns  -3.023 ns  0 ps     0 ps     0 ps
+max    pkt_out_data   late   5.850 ns   5.850 ns   0 ps     0 ps     0 ps
+max    pkt_out_valid  late   6.099 ns   6.099 ns   0 ps     0 ps     0 ps
+max    pkt_in_ready   late   5.833 ns   5.833 ns   0 ps     0 ps     0 ps
+max    sample_ready   late   5.456 ns   5.456 ns   0 ps     0 ps     0 ps
+max    scan_out       late   7.850 ns   7.850 ns   0 ps     0 ps     0 ps
+max    clk            tree   4.449 ns   4.449 ns   0 ps     0 ps     0 ps
+min    sample_data    hold   2.430 ns   2.430 ns   0 ps     0 ps     0 ps
+min    sample_valid   hold   2.900 ns   2.900 ns   0 ps     0 ps     0 ps
+min    pkt_in_data    hold   2.278 ns   2.278 ns   0 ps     0 ps     0 ps
+min    pkt_in_valid   hold   2.745 ns   2.745 ns   0 ps     0 ps     0 ps
+min    pkt_out_ready  hold   2.797 ns   2.797 ns   0 ps     0 ps     0 ps
+min    scan_in        hold   3.010 ns   3.010 ns   0 ps     0 ps     0 ps
+min    pkt_out_data   early  4.620 ns   4.620 ns   0 ps     0 ps     0 ps
+min    pkt_out_valid  early  5.410 ns   5.410 ns   0 ps     0 ps     0 ps
+min    pkt_in_ready   early  5.267 ns   5.267 ns   0 ps     0 ps     0 ps
+min    sample_ready   early  4.853 ns   4.853 ns   0 ps     0 ps     0 ps
+min    scan_out       early  5.337 ns   5.337 ns   0 ps     0 ps     0 ps
+min    clk            tree   3.068 ns   3.068 ns   0 ps     0 ps     0 ps
 =====  =============  =====  =========  =========  =======  =======  =======
 
 10.3 Estimates

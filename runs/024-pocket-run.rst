@@ -1,6 +1,6 @@
-=====================================================================
+======================================================================
 Run 024: both levels with the 16-word encoder buffer, through sign-off
-=====================================================================
+======================================================================
 
 Run 024 lays out the RTL of commit 7fdaa34 (the packet encoder's 16-word
 read buffer) to the end for both delivered levels, runs the sign-off
@@ -201,6 +201,57 @@ bad input``), ``floorplan_cut_chain`` among them with the changed trace
 
 ``make signoff`` then ended with an error, as it must while either
 level reads SIGNOFF OPEN: its last step passes only on SIGNOFF PASS.
+
+Views and clock figures
+=======================
+
+The figures of the Kohat-ACQ integration notes come from this run's
+build folder: the clock reports (``reports/clock.rpt``,
+``reports/clock_eco.rpt``), the views folders' ``checks`` (printed by
+``doc/arc_table.py``), the logs of ``flow/scripts/model_pair.sh``, the
+revision's ``kohat_acq.touched`` and the sign-off runs' reports. They
+were read from that folder after the run, at commit 1ab447e's sources;
+nothing was laid out again. Registers of the base at the three corners
+(the revision's within 1 ps):
+
+.. code-block:: text
+
+   group      sinks    min ns   mean ns    max ns   skew ns   corner
+   registers   6771     3.323     3.815     4.330     1.008   ss_100C_1v60
+   registers   6771     1.856     2.150     2.456     0.600   tt_025C_1v80
+   registers   6771     1.233     1.418     1.609     0.376   ff_n40C_1v95
+   macros        12     3.722     3.858     4.055     0.333   ss_100C_1v60
+
+The largest pads that the plain models needed (base; the revision's
+differ only in the setup moves, 387, 214 and 141 ps):
+
+.. code-block:: text
+
+   corner         setup    late     hold     early    clock tree, block earliest early / latest late
+   ss_100C_1v60   432 ps   336 ps   338 ps   412 ps   3.068 / 4.449 ns
+   tt_025C_1v80   235 ps   179 ps   189 ps   224 ps   1.715 / 2.526 ns
+   ff_n40C_1v95   151 ps   116 ps   124 ps   147 ps   1.140 / 1.655 ns
+
+Each views check passed on both levels (every arc within 0.0 ps at
+every corner and mode, as printed). The bad models of
+``tests/checks/run.sh``, group ``views``, on the base views:
+
+.. code-block:: text
+
+   views_no_derates     FAIL arcs ss_100C_1v60 max: ... most optimistic 432.1 ps (pkt_out_ready setup fall)
+                        FAIL arcs ss_100C_1v60 min: ... most optimistic 411.6 ps (scan_out[6] early rise)
+   views_early_setup    FAIL arcs ss_100C_1v60 max: ... most optimistic 100.0 ps (sample_data[5] setup fall)
+   views_reset_early    FAIL arcs ss_100C_1v60 max: ... most optimistic 100.0 ps (rst_n setup rise)
+   views_scan_in_hold   FAIL arcs ss_100C_1v60 min: ... most optimistic 100.0 ps (scan_in[3] hold rise)
+   views_scan_out_early FAIL arcs ss_100C_1v60 min: ... most optimistic 100.0 ps (scan_out[6] early fall)
+   views_scan_out_missing  FAIL arcs ss_100C_1v60 max: no figures
+
+The revision's ``kohat_acq.touched`` lists 32 cells, all resized and
+none added; 14 of them moved in legalization, the farthest
+(``wire18630``, buf_12 to buf_16) by 19.16 um in x plus y. The LEF views
+obstruct nwell, pwell, li1 and met1 to met5 over the whole outline
+(``RECT 0 0 2713.08 1773.44`` on each layer), and each views GDS has the
+SHA-256 of the GDS that the level's sign-off run read.
 
 ``runs/layout.png`` is this run's base GDS drawn by
 ``flow/scripts/gds_picture.py``.
